@@ -1,0 +1,435 @@
+Interface
+=========
+
+The block takes one 104-bit key per pipe clock cycle and returns, exactly 11
+cycles later, whether a rule matched, the index of the first matching rule and
+that rule's 64-bit action. Tables are written by messages on a 16-bit register
+ring that runs on its own clock. A 520-bit header bus of the neighbouring block
+passes through unchanged, two pipe clock cycles late.
+
+Ports
+-----
+
+All ports are synchronous to the clock given, sampled and launched on its rising
+edge. Reset ports are active low and may change at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``pipe_clk``
+     - in
+     - 1
+     -
+     - pipe clock, 1.15 GHz (A0) or 1.2 GHz (B0)
+   * - ``pipe_rst_n``
+     - in
+     - 1
+     -
+     - pipe domain reset
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 250 MHz, asynchronous to ``pipe_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring domain reset
+   * - ``key_valid``
+     - in
+     - 1
+     - pipe
+     - a key is presented in this cycle
+   * - ``key_data``
+     - in
+     - 104
+     - pipe
+     - lookup key
+   * - ``res_valid``
+     - out
+     - 1
+     - pipe
+     - result of the key presented 11 cycles earlier
+   * - ``res_hit``
+     - out
+     - 1
+     - pipe
+     - a valid rule matched
+   * - ``res_index``
+     - out
+     - 11
+     - pipe
+     - index of the first matching rule
+   * - ``res_action``
+     - out
+     - 64
+     - pipe
+     - action word of that rule
+   * - ``hdr_in``
+     - in
+     - 520
+     - pipe
+     - neighbour's header bus
+   * - ``hdr_out``
+     - out
+     - 520
+     - pipe
+     - ``hdr_in`` two cycles later
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - a flit is presented
+   * - ``ring_in_sop``
+     - in
+     - 1
+     - ring
+     - the flit is the first of a message
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ring
+     - flit
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - a flit is forwarded
+   * - ``ring_out_sop``
+     - out
+     - 1
+     - ring
+     - the forwarded flit is the first of a message
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ring
+     - forwarded flit
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, low in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, low in functional mode
+   * - ``scan_in``
+     - in
+     - 24
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 24
+     - shift
+     - scan chain outputs
+
+There is no backpressure. A key is accepted in every cycle in which
+``key_valid`` is high, outside reset.
+
+Key and search key
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``key_data`` bits
+     - Field
+   * - 103:72
+     - source IPv4 address
+   * - 71:40
+     - destination IPv4 address
+   * - 39:32
+     - protocol
+   * - 31:16
+     - source L4 port
+   * - 15:0
+     - destination L4 port
+
+The range encoder replaces each 16-bit L4 port by a 12-bit code, so the search
+key is 96 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search key bits
+     - Field
+   * - 95:64
+     - source IPv4 address
+   * - 63:32
+     - destination IPv4 address
+   * - 31:24
+     - protocol
+   * - 23:18
+     - source port, layer 1 code
+   * - 17:12
+     - source port, layer 0 code
+   * - 11:6
+     - destination port, layer 1 code
+   * - 5:0
+     - destination port, layer 0 code
+
+Slice ``s`` (0 to 15) is search key bits ``6s+5`` to ``6s``. Slices 0 to 3 are
+therefore the four port codes, each exactly one slice.
+
+Range codes
+~~~~~~~~~~~
+
+Each port has two layers, and each layer has six 16-bit boundaries ``b[0]`` to
+``b[5]``. The thermometer code of a port value ``p`` in one layer has bit ``i``
+set when ``p >= b[i]``. Software keeps the boundaries of a layer in ascending
+order, so that the seven intervals give the codes 000000, 000001, 000011, up to
+111111, and any run of adjacent intervals is one ternary word of the code.
+
+Boundaries are held in two banks, and one bank is active. Bank 0 gives the
+thermometer code, and bank 1 gives the thermometer code XOR 101010, so rows
+written for one bank are never read for a key encoded by the other. After reset
+every boundary is 0 and bank 0 is active, so every port value encodes as 111111.
+
+Lookup
+------
+
+The block holds ``4 x RULES`` rules. ``RULES`` is 512 in this revision. Rule
+``r`` of partition ``p`` has the global index ``p * 512 + r``, which is the
+value of ``res_index``. A rule matches a search key when, for each of the 16
+slices, bit ``r mod 256`` of row ``v`` of the match table ``(p, s, r div 256)``
+is set, where ``v`` is the value of slice ``s``, and bit ``r`` of the valid mask
+of partition ``p`` is set. Rules ``RULES`` to 511 of a partition never match.
+
+The result is the matching rule with the lowest global index. ``res_action`` is
+the action word of that rule. With no match, ``res_hit``, ``res_index`` and
+``res_action`` are 0.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+Counting the rising edge that samples ``key_valid`` high as edge 0, the result
+is launched by edge 11 and sampled by the next block at edge 12. The latency is
+11 pipe clock cycles for every key, whatever the traffic and the writes. A key
+may be presented in every cycle.
+
+The outputs ``res_hit``, ``res_index`` and ``res_action`` are 0 in every cycle
+in which ``res_valid`` is low.
+
+Header bus
+~~~~~~~~~~
+
+``hdr_out`` equals ``hdr_in`` as sampled two rising edges of ``pipe_clk``
+earlier. The two stages have no reset and no enable, so the bus passes data
+during reset too and is unknown for two cycles after power-up.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Size
+     - Reset value
+   * - match tables ``(p, s, h)``
+     - 128 memories of 64 rows x 256 bits
+     - none (random at power-up)
+   * - valid masks
+     - 4 x 512 bits
+     - 0
+   * - action table
+     - 2,048 words of 64 bits
+     - none (random at power-up)
+   * - boundaries
+     - 2 banks x 2 ports x 2 layers x 6 x 16 bits
+     - 0
+   * - active bank
+     - 1 bit
+     - 0
+
+Memories power up with random contents, so software clears them (target 5) for
+rows 0 to 255 before it enables any rule.
+
+Ring messages
+-------------
+
+A message is exactly 18 flits: a header, an address flit and 16 data flits.
+The first flit has ``ring_in_sop`` set and the others have it clear. Flits may
+be separated by idle cycles (``ring_in_valid`` low), which are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Bits
+     - Content
+   * - 0
+     - 15:12
+     - hop count
+   * - 0
+     - 11:9
+     - target
+   * - 0
+     - 8:0
+     - ignored
+   * - 1
+     - 15:0
+     - row address, by target
+   * - 2 to 17
+     - 15:0
+     - row data, flit ``2 + k`` carrying bits ``16k+15`` to ``16k``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Name
+     - Address bits
+     - Data
+   * - 0
+     - match row
+     - 12:11 partition ``p``, 10:7 slice ``s``, 6 half ``h``, 5:0 row ``v``
+     - 256 bits, bit ``b`` for rule ``256h + b``
+   * - 1
+     - mask row
+     - 12:11 partition ``p``, 6 half ``h``
+     - 256 bits, bit ``b`` is the valid bit of rule ``256h + b``
+   * - 2
+     - action row
+     - 8:0 local rule ``r``
+     - bits ``64p+63`` to ``64p`` are the action of rule ``r`` of partition ``p``
+   * - 3
+     - boundary row
+     - 1 bank, 0 port (0 destination, 1 source)
+     - bits ``16i+15`` to ``16i`` are ``b[i]`` of layer 0, bits ``96+16i+15`` to ``96+16i`` those of layer 1
+   * - 4
+     - bank commit
+     - 0 bank to make active
+     - ignored
+   * - 5
+     - table clear
+     - 7:0 row ``v``
+     - ignored, zeros are written
+   * - 6, 7
+     - none
+     -
+     - the message is taken and discarded
+
+Address bits not listed are ignored. A table clear writes zero to row ``v`` of
+the 8 action memories (256 words each) and, for ``v`` below 64, to row ``v`` of
+every match table. It changes no valid mask and no boundary. Every write names
+the whole state it sets, so repeating a message is harmless.
+
+Ring node
+~~~~~~~~~
+
+Every flit that the node forwards leaves on ``ring_out`` one ``ring_clk`` cycle
+after it arrived. Each message is either forwarded or taken:
+
+- A header with a hop count other than 0 is forwarded with the count
+  decremented by one and its other bits unchanged. The rest of the message
+  follows unchanged.
+- A header with a hop count of 0 addresses this block. The node takes the
+  message and forwards none of its flits, so ``ring_out_valid`` is low in
+  those cycles.
+
+A header ends any message that is being taken, whatever the hop count of the
+new one. A taken message that has fewer than 18 flits when the next header
+arrives, or when the ring reset is asserted, is discarded. Flits after the
+18th and before the next header are discarded too. ``ring_out_sop`` and
+``ring_out_data`` are 0 in every cycle in which ``ring_out_valid`` is low.
+
+Writes
+------
+
+A complete message with a target from 0 to 5 is a write. The node holds up to
+two writes on the ring side and passes them in order to the pipe domain, which
+holds up to two more. A write that completes while two writes are held on the
+ring side is discarded. With the traffic that the ring sender guarantees, at
+most one write to this block in any 128 pipe clock cycles, no write is
+discarded.
+
+Each write takes one empty key slot (a cycle in which ``key_valid`` is low) and
+travels down the pipeline in it, so every key presented before that slot is
+looked up in the old tables, and every key presented after it in the new ones.
+Writes take slots in the order in which their messages completed, and two
+writes can take consecutive empty slots.
+
+A write takes the first empty slot that comes after it is ready. It is never
+ready before the ``ring_clk`` edge that samples the last flit of its message,
+and it is ready at the latest 2 ``ring_clk`` cycles plus 10 ``pipe_clk`` cycles
+after that edge, once the write ahead of it has taken its slot.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a write and keys in flight
+     - keys before the write's slot see the old tables, keys after it the new
+   * - two writes to one row
+     - applied in message order, the later one stays
+   * - a bank commit and keys
+     - keys before the commit's slot are encoded with the old bank, keys after it with the new
+   * - a boundary row written to the active bank
+     - keys after its slot are encoded with the new boundaries, against the old rows; software writes only the inactive bank
+   * - a table clear and keys
+     - as a write: keys after its slot see row ``v`` cleared
+   * - a table clear and other writes
+     - as two writes, in message order
+   * - a write that completes while two are held on the ring side
+     - discarded
+   * - a write that completes while the pipe domain is in reset
+     - discarded
+
+Resets
+------
+
+Both resets are asynchronous at their ports and are synchronised inside the
+block. Each must be held low for at least 8 ``ring_clk`` cycles (32 ns) with
+both clocks running, and may be asserted alone or together with the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``pipe_rst_n``
+     - keys and writes in the pipeline, writes held on both sides of the crossing, valid masks (so no rule matches), boundaries, active bank (0)
+     - match and action memories, ring forwarding
+   * - ``ring_rst_n``
+     - the ring node, the message being taken, writes held on the ring side
+     - writes already passed to the pipe domain, which still take their slots; every table
+
+A write is either applied whole or not at all. Software that saw a reset
+resends the writes that it can't confirm, which is harmless because each write
+names the whole state it sets.
+
+While ``pipe_rst_n`` is low, and until the third rising edge of ``pipe_clk``
+after it rises, ``key_valid`` is ignored and ``res_valid``, ``res_hit``,
+``res_index`` and ``res_action`` are 0. A key sampled at that third edge or
+later is looked up normally.
+
+While ``ring_rst_n`` is low, and until the third rising edge of ``ring_clk``
+after it rises, ``ring_out_valid``, ``ring_out_sop`` and ``ring_out_data`` are
+0 and flits are neither forwarded nor taken. After that, the node ignores flits
+until the next flit with ``ring_in_sop`` set, so a message cut by the reset is
+neither taken nor forwarded in part.
+
+Scan
+----
+
+With ``test_mode`` high, both internal resets follow their ports directly and
+every clock gate is open. With ``scan_en`` high, the flip-flops shift from
+``scan_in[i]`` to ``scan_out[i]``. In shift mode both clock ports carry the
+100 MHz shift clock. Chains 0 to 5 hold the top's pipe domain, chains 6 and 7
+its ring domain, and chains ``8 + 4p`` to ``11 + 4p`` partition ``p``. In
+functional mode ``scan_en`` and ``test_mode`` are low.
