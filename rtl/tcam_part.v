@@ -1,0 +1,275 @@
+module tcam_part #(
+  parameter RULES = 512
+) (
+  input pipe_clk,
+  input pipe_rst_n,
+  input scan_en,
+  input test_mode,
+  input [3:0] scan_in,
+  output [3:0] scan_out,
+  input key_valid,
+  input [95:0] key_data,
+  input wr_valid,
+  input [2:0] wr_target,
+  input [10:0] wr_addr,
+  input wr_sel,
+  input [1:0] hold_load,
+  input [255:0] hold_data,
+  output reg res_valid,
+  output reg res_hit,
+  output reg [8:0] res_index
+);
+
+  localparam HALF_B = RULES - 256;
+  localparam [2:0] TARGET_MATCH = 3'd0;
+  localparam [2:0] TARGET_MASK = 3'd1;
+  localparam [2:0] TARGET_CLEAR = 3'd5;
+
+  wire test_enable = test_mode | scan_en;
+
+  // chains are stitched in layout
+  assign scan_out = 4'd0;
+
+  // p0 input registers
+  reg key_valid_q;
+  reg [95:0] key_q;
+  reg slot_valid_q;
+  reg [2:0] slot_target_q;
+  reg [10:0] slot_addr_q;
+  reg slot_sel_q;
+
+  always @(posedge pipe_clk) begin
+    if (!pipe_rst_n) begin
+      key_valid_q <= 1'b0;
+      slot_valid_q <= 1'b0;
+    end else begin
+      key_valid_q <= key_valid;
+      slot_valid_q <= wr_valid;
+    end
+  end
+
+  always @(posedge pipe_clk) begin
+    key_q <= key_data;
+    slot_target_q <= wr_target;
+    slot_addr_q <= wr_addr;
+    slot_sel_q <= wr_sel;
+  end
+
+  // holding registers
+  wire hold0_clk;
+  wire hold1_clk;
+  reg [255:0] hold0_q;
+  reg [255:0] hold1_q;
+
+  tcam_clock_gate u_gate_hold0 (.clk(pipe_clk), .enable(hold_load[0]), .test_enable(test_enable), .gated_clk(hold0_clk));
+  tcam_clock_gate u_gate_hold1 (.clk(pipe_clk), .enable(hold_load[1]), .test_enable(test_enable), .gated_clk(hold1_clk));
+
+  always @(posedge hold0_clk)
+    hold0_q <= hold_data;
+
+  always @(posedge hold1_clk)
+    hold1_q <= hold_data;
+
+  // write slot decode
+  wire match_write = slot_valid_q && slot_target_q == TARGET_MATCH;
+  wire clear_write = slot_valid_q && slot_target_q == TARGET_CLEAR && slot_addr_q[7:6] == 2'd0;
+  wire mask_write = slot_valid_q && slot_target_q == TARGET_MASK;
+  wire macro_write = match_write || clear_write;
+
+  // A macro write is dropped at an edge that samples reset, like every
+  // other write in the pipeline.
+  wire [15:0] slice_select = 16'd1 << slot_addr_q[10:7];
+  wire [15:0] write_a = {16{pipe_rst_n}} & ({16{clear_write}} | {16{match_write && !slot_addr_q[6]}} & slice_select);
+  wire [15:0] write_b = {16{pipe_rst_n}} & ({16{clear_write}} | {16{match_write && slot_addr_q[6]}} & slice_select);
+  wire [15:0] enable_a = write_a | {16{key_valid_q}};
+  wire [15:0] enable_b = write_b | {16{key_valid_q}};
+
+  wire [95:0] ram_addr = key_valid_q ? key_q : {16{slot_addr_q[5:0]}};
+  wire [255:0] write_data = slot_sel_q ? hold1_q : hold0_q;
+
+  // p1 match memories
+  wire [255:0] rd_a [0:15];
+  wire [255:0] rd_b [0:15];
+
+  tcam_ram_64x256 u_ram_s0_a (.clk(pipe_clk), .ce_in(enable_a[0]), .we_in(write_a[0]), .addr_in(ram_addr[6*0 +: 6]), .wd_in(write_data), .rd_out(rd_a[0]));
+  tcam_ram_64x256 u_ram_s0_b (.clk(pipe_clk), .ce_in(enable_b[0]), .we_in(write_b[0]), .addr_in(ram_addr[6*0 +: 6]), .wd_in(write_data), .rd_out(rd_b[0]));
+  tcam_ram_64x256 u_ram_s1_a (.clk(pipe_clk), .ce_in(enable_a[1]), .we_in(write_a[1]), .addr_in(ram_addr[6*1 +: 6]), .wd_in(write_data), .rd_out(rd_a[1]));
+  tcam_ram_64x256 u_ram_s1_b (.clk(pipe_clk), .ce_in(enable_b[1]), .we_in(write_b[1]), .addr_in(ram_addr[6*1 +: 6]), .wd_in(write_data), .rd_out(rd_b[1]));
+  tcam_ram_64x256 u_ram_s2_a (.clk(pipe_clk), .ce_in(enable_a[2]), .we_in(write_a[2]), .addr_in(ram_addr[6*2 +: 6]), .wd_in(write_data), .rd_out(rd_a[2]));
+  tcam_ram_64x256 u_ram_s2_b (.clk(pipe_clk), .ce_in(enable_b[2]), .we_in(write_b[2]), .addr_in(ram_addr[6*2 +: 6]), .wd_in(write_data), .rd_out(rd_b[2]));
+  tcam_ram_64x256 u_ram_s3_a (.clk(pipe_clk), .ce_in(enable_a[3]), .we_in(write_a[3]), .addr_in(ram_addr[6*3 +: 6]), .wd_in(write_data), .rd_out(rd_a[3]));
+  tcam_ram_64x256 u_ram_s3_b (.clk(pipe_clk), .ce_in(enable_b[3]), .we_in(write_b[3]), .addr_in(ram_addr[6*3 +: 6]), .wd_in(write_data), .rd_out(rd_b[3]));
+  tcam_ram_64x256 u_ram_s4_a (.clk(pipe_clk), .ce_in(enable_a[4]), .we_in(write_a[4]), .addr_in(ram_addr[6*4 +: 6]), .wd_in(write_data), .rd_out(rd_a[4]));
+  tcam_ram_64x256 u_ram_s4_b (.clk(pipe_clk), .ce_in(enable_b[4]), .we_in(write_b[4]), .addr_in(ram_addr[6*4 +: 6]), .wd_in(write_data), .rd_out(rd_b[4]));
+  tcam_ram_64x256 u_ram_s5_a (.clk(pipe_clk), .ce_in(enable_a[5]), .we_in(write_a[5]), .addr_in(ram_addr[6*5 +: 6]), .wd_in(write_data), .rd_out(rd_a[5]));
+  tcam_ram_64x256 u_ram_s5_b (.clk(pipe_clk), .ce_in(enable_b[5]), .we_in(write_b[5]), .addr_in(ram_addr[6*5 +: 6]), .wd_in(write_data), .rd_out(rd_b[5]));
+  tcam_ram_64x256 u_ram_s6_a (.clk(pipe_clk), .ce_in(enable_a[6]), .we_in(write_a[6]), .addr_in(ram_addr[6*6 +: 6]), .wd_in(write_data), .rd_out(rd_a[6]));
+  tcam_ram_64x256 u_ram_s6_b (.clk(pipe_clk), .ce_in(enable_b[6]), .we_in(write_b[6]), .addr_in(ram_addr[6*6 +: 6]), .wd_in(write_data), .rd_out(rd_b[6]));
+  tcam_ram_64x256 u_ram_s7_a (.clk(pipe_clk), .ce_in(enable_a[7]), .we_in(write_a[7]), .addr_in(ram_addr[6*7 +: 6]), .wd_in(write_data), .rd_out(rd_a[7]));
+  tcam_ram_64x256 u_ram_s7_b (.clk(pipe_clk), .ce_in(enable_b[7]), .we_in(write_b[7]), .addr_in(ram_addr[6*7 +: 6]), .wd_in(write_data), .rd_out(rd_b[7]));
+  tcam_ram_64x256 u_ram_s8_a (.clk(pipe_clk), .ce_in(enable_a[8]), .we_in(write_a[8]), .addr_in(ram_addr[6*8 +: 6]), .wd_in(write_data), .rd_out(rd_a[8]));
+  tcam_ram_64x256 u_ram_s8_b (.clk(pipe_clk), .ce_in(enable_b[8]), .we_in(write_b[8]), .addr_in(ram_addr[6*8 +: 6]), .wd_in(write_data), .rd_out(rd_b[8]));
+  tcam_ram_64x256 u_ram_s9_a (.clk(pipe_clk), .ce_in(enable_a[9]), .we_in(write_a[9]), .addr_in(ram_addr[6*9 +: 6]), .wd_in(write_data), .rd_out(rd_a[9]));
+  tcam_ram_64x256 u_ram_s9_b (.clk(pipe_clk), .ce_in(enable_b[9]), .we_in(write_b[9]), .addr_in(ram_addr[6*9 +: 6]), .wd_in(write_data), .rd_out(rd_b[9]));
+  tcam_ram_64x256 u_ram_s10_a (.clk(pipe_clk), .ce_in(enable_a[10]), .we_in(write_a[10]), .addr_in(ram_addr[6*10 +: 6]), .wd_in(write_data), .rd_out(rd_a[10]));
+  tcam_ram_64x256 u_ram_s10_b (.clk(pipe_clk), .ce_in(enable_b[10]), .we_in(write_b[10]), .addr_in(ram_addr[6*10 +: 6]), .wd_in(write_data), .rd_out(rd_b[10]));
+  tcam_ram_64x256 u_ram_s11_a (.clk(pipe_clk), .ce_in(enable_a[11]), .we_in(write_a[11]), .addr_in(ram_addr[6*11 +: 6]), .wd_in(write_data), .rd_out(rd_a[11]));
+  tcam_ram_64x256 u_ram_s11_b (.clk(pipe_clk), .ce_in(enable_b[11]), .we_in(write_b[11]), .addr_in(ram_addr[6*11 +: 6]), .wd_in(write_data), .rd_out(rd_b[11]));
+  tcam_ram_64x256 u_ram_s12_a (.clk(pipe_clk), .ce_in(enable_a[12]), .we_in(write_a[12]), .addr_in(ram_addr[6*12 +: 6]), .wd_in(write_data), .rd_out(rd_a[12]));
+  tcam_ram_64x256 u_ram_s12_b (.clk(pipe_clk), .ce_in(enable_b[12]), .we_in(write_b[12]), .addr_in(ram_addr[6*12 +: 6]), .wd_in(write_data), .rd_out(rd_b[12]));
+  tcam_ram_64x256 u_ram_s13_a (.clk(pipe_clk), .ce_in(enable_a[13]), .we_in(write_a[13]), .addr_in(ram_addr[6*13 +: 6]), .wd_in(write_data), .rd_out(rd_a[13]));
+  tcam_ram_64x256 u_ram_s13_b (.clk(pipe_clk), .ce_in(enable_b[13]), .we_in(write_b[13]), .addr_in(ram_addr[6*13 +: 6]), .wd_in(write_data), .rd_out(rd_b[13]));
+  tcam_ram_64x256 u_ram_s14_a (.clk(pipe_clk), .ce_in(enable_a[14]), .we_in(write_a[14]), .addr_in(ram_addr[6*14 +: 6]), .wd_in(write_data), .rd_out(rd_a[14]));
+  tcam_ram_64x256 u_ram_s14_b (.clk(pipe_clk), .ce_in(enable_b[14]), .we_in(write_b[14]), .addr_in(ram_addr[6*14 +: 6]), .wd_in(write_data), .rd_out(rd_b[14]));
+  tcam_ram_64x256 u_ram_s15_a (.clk(pipe_clk), .ce_in(enable_a[15]), .we_in(write_a[15]), .addr_in(ram_addr[6*15 +: 6]), .wd_in(write_data), .rd_out(rd_a[15]));
+  tcam_ram_64x256 u_ram_s15_b (.clk(pipe_clk), .ce_in(enable_b[15]), .we_in(write_b[15]), .addr_in(ram_addr[6*15 +: 6]), .wd_in(write_data), .rd_out(rd_b[15]));
+
+  // slot and lookup valids
+  reg lookup_p1_q;
+  reg lookup_p2_q;
+  reg lookup_p3_q;
+  reg [1:0] mask_write_p1_q;
+  reg [1:0] mask_write_p2_q;
+  reg mask_sel_p1_q;
+  reg mask_sel_p2_q;
+
+  always @(posedge pipe_clk) begin
+    if (!pipe_rst_n) begin
+      lookup_p1_q <= 1'b0;
+      lookup_p2_q <= 1'b0;
+      lookup_p3_q <= 1'b0;
+      mask_write_p1_q <= 2'd0;
+      mask_write_p2_q <= 2'd0;
+    end else begin
+      lookup_p1_q <= key_valid_q;
+      lookup_p2_q <= lookup_p1_q;
+      lookup_p3_q <= lookup_p2_q;
+      mask_write_p1_q <= {mask_write && slot_addr_q[6], mask_write && !slot_addr_q[6]};
+      mask_write_p2_q <= mask_write_p1_q;
+    end
+  end
+
+  always @(posedge pipe_clk) begin
+    mask_sel_p1_q <= slot_sel_q;
+    mask_sel_p2_q <= mask_sel_p1_q;
+  end
+
+  // p2 channel ands
+  reg [255:0] chan1_and;
+  reg [HALF_B-1:0] chan2_and;
+  reg [255:0] chan3a_and;
+  reg [HALF_B-1:0] chan3b_and;
+  integer slice;
+
+  // Each running AND starts at the far end of its channel, so the highest
+  // slice of the channel sits at the far edge and the lowest at the inner edge.
+  always @* begin
+    chan1_and = rd_a[11];
+    chan2_and = rd_b[11][HALF_B-1:0];
+    for (slice = 10; slice >= 0; slice = slice - 1) begin
+      chan1_and = chan1_and & rd_a[slice];
+      chan2_and = chan2_and & rd_b[slice][HALF_B-1:0];
+    end
+    chan3a_and = rd_a[15];
+    chan3b_and = rd_b[15][HALF_B-1:0];
+    for (slice = 14; slice >= 12; slice = slice - 1) begin
+      chan3a_and = chan3a_and & rd_a[slice];
+      chan3b_and = chan3b_and & rd_b[slice][HALF_B-1:0];
+    end
+  end
+
+  wire chan1_clk;
+  wire chan2_clk;
+  wire chan3_clk;
+  reg [255:0] chan1_and_q;
+  reg [HALF_B-1:0] chan2_and_q;
+  reg [255:0] chan3a_and_q;
+  reg [HALF_B-1:0] chan3b_and_q;
+
+  tcam_clock_gate u_gate_chan1 (.clk(pipe_clk), .enable(lookup_p1_q), .test_enable(test_enable), .gated_clk(chan1_clk));
+  tcam_clock_gate u_gate_chan2 (.clk(pipe_clk), .enable(lookup_p1_q), .test_enable(test_enable), .gated_clk(chan2_clk));
+  tcam_clock_gate u_gate_chan3 (.clk(pipe_clk), .enable(lookup_p1_q), .test_enable(test_enable), .gated_clk(chan3_clk));
+
+  always @(posedge chan1_clk)
+    chan1_and_q <= chan1_and;
+
+  always @(posedge chan2_clk)
+    chan2_and_q <= chan2_and;
+
+  always @(posedge chan3_clk) begin
+    chan3a_and_q <= chan3a_and;
+    chan3b_and_q <= chan3b_and;
+  end
+
+  // p3 valid masks
+  wire mask_a_clk;
+  wire mask_b_clk;
+  reg [255:0] mask_a_q;
+  reg [HALF_B-1:0] mask_b_q;
+
+  // The masks have a reset value behind a clock gate, so reset must open the gate.
+  wire mask_a_enable = mask_write_p2_q[0] || !pipe_rst_n;
+  wire mask_b_enable = mask_write_p2_q[1] || !pipe_rst_n;
+  wire [255:0] mask_data = mask_sel_p2_q ? hold1_q : hold0_q;
+
+  tcam_clock_gate u_gate_mask_a (.clk(pipe_clk), .enable(mask_a_enable), .test_enable(test_enable), .gated_clk(mask_a_clk));
+  tcam_clock_gate u_gate_mask_b (.clk(pipe_clk), .enable(mask_b_enable), .test_enable(test_enable), .gated_clk(mask_b_clk));
+
+  always @(posedge mask_a_clk) begin
+    if (!pipe_rst_n)
+      mask_a_q <= 256'd0;
+    else
+      mask_a_q <= mask_data;
+  end
+
+  always @(posedge mask_b_clk) begin
+    if (!pipe_rst_n)
+      mask_b_q <= {HALF_B{1'b0}};
+    else
+      mask_b_q <= mask_data[HALF_B-1:0];
+  end
+
+  // p3 match register
+  wire match_clk;
+  reg [RULES-1:0] match_q;
+
+  tcam_clock_gate u_gate_match (.clk(pipe_clk), .enable(lookup_p2_q), .test_enable(test_enable), .gated_clk(match_clk));
+
+  always @(posedge match_clk)
+    match_q <= {chan2_and_q & chan3b_and_q & mask_b_q, chan1_and_q & chan3a_and_q & mask_a_q};
+
+  // p4 priority encoder
+  wire match_hit;
+  wire [8:0] match_index;
+
+  tcam_part_encoder #(.WIDTH(RULES)) u_encoder (.match(match_q), .hit(match_hit), .index(match_index));
+
+  always @(posedge pipe_clk) begin
+    if (!pipe_rst_n) begin
+      res_valid <= 1'b0;
+      res_hit <= 1'b0;
+      res_index <= 9'd0;
+    end else begin
+      res_valid <= lookup_p3_q;
+      res_hit <= lookup_p3_q && match_hit;
+      res_index <= (lookup_p3_q && match_hit) ? match_index : 9'd0;
+    end
+  end
+
+  // The holding registers reach wd_in and the masks on two-cycle paths, so a
+  // register must not load at an edge that writes from it or at the edge before.
+  always @(posedge pipe_clk) begin
+    if (pipe_rst_n) begin
+      assert (!(key_valid_q && slot_valid_q));
+      assert (!(wr_valid && (wr_target == TARGET_MATCH || (wr_target == TARGET_CLEAR && wr_addr[7:6] == 2'd0)) && hold_load[wr_sel]));
+      assert (!(macro_write && hold_load[slot_sel_q]));
+      assert (!(mask_write_p1_q != 2'd0 && hold_load[mask_sel_p1_q]));
+      assert (!(mask_write_p2_q != 2'd0 && hold_load[mask_sel_p2_q]));
+    end
+    if (!pipe_rst_n) begin
+      assert (mask_a_enable);
+      assert (mask_b_enable);
+    end
+  end
+
+endmodule
