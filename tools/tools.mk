@@ -1,0 +1,162 @@
+# tools
+GATESYN := gatesyn
+POPPY := poppy
+EQCHECK := eqcheck
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+.SECONDEXPANSION:
+.PHONY: synth bench xprop eqcheck FORCE
+
+SYNTH_WORK := $(BUILD)/synth_work
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# content stamps
+# A stamp is rewritten only when the hashes of its files or its settings
+# change, so a stage that depends on it reruns on new content, never on dates.
+# Use $(call stamp,FILES,SETTINGS) as the recipe of a stamp that depends on FORCE.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# slow corner libraries
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VT_ORDER ?= LVT RVT SLVT
+vt_suffix = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
+SLOW_LIBS := $(foreach vt,$(VT_ORDER),\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Cells barred in synthesis: the platform's own list, DFFHQx4 (no scan twin),
+# flops with asynchronous controls or a falling edge, latches, and flops of
+# every threshold but the first.
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* \
+  $(foreach vt,$(wordlist 2,9,$(VT_ORDER)),DFF*_ASAP7_75t_$(call vt_suffix,$(vt)))
+
+# levels
+RULES ?= 512
+PIPE_PERIOD_PS ?= 869.5
+export PIPE_PERIOD_PS
+
+# A Liberty view of the placed partition, once there is one. Left empty,
+# tcam_part stays a black box in the top's synthesis.
+PART_LIB ?=
+
+tcam_part_SOURCES := $(sort $(wildcard rtl/tcam_part*.v)) rtl/tcam_ram_64x256.v rtl/tcam_clock_gate.v rtl/tcam_sync.v
+tcam_part_MACRO_LIBS = $(ASAP7_LIB)/fakeram7_64x256.lib
+tcam_part_OPTIONS = parameters=RULES=$(RULES)
+tcam_part_CLOCKS := pipe_clk
+
+tcam_top_SOURCES := $(sort $(wildcard rtl/*.v))
+tcam_top_MACRO_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib $(PART_LIB)
+tcam_top_OPTIONS = blackboxes=tcam_part
+tcam_top_CLOCKS := pipe_clk ring_clk
+
+# synthesis
+define synth_rules
+.PHONY: synth-$(1)
+synth: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE | $$$$($(1)_MACRO_LIBS)
+	$$(call stamp,$$($(1)_SOURCES) $$(wildcard constraints/$(1)*.sdc) tools/synth.tcl $$($(1)_MACRO_LIBS),$$(VT_ORDER) $$(DONT_USE) $$($(1)_OPTIONS) $$(PIPE_PERIOD_PS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
+	rm -rf $(SYNTH_WORK)/$(1)
+	mkdir -p $(SYNTH_WORK)/$(1) $$(@D)
+	$(GATESYN) tools/synth.tcl top=$(1) sdc=constraints/$(1).func.sdc out=$$(@D) \
+	  work=$(SYNTH_WORK)/$(1) threads=$$(THREADS) 'libraries=$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)' \
+	  'dont_use=$$(DONT_USE)' 'sources=$$($(1)_SOURCES)' '$$($(1)_OPTIONS)' \
+	  > $(SYNTH_WORK)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_WORK)/$(1)/synth.log; exit 1; }
+	grep -h 'FLOW-04[012]' $(SYNTH_WORK)/$(1)/synth.log
+	cat $$(@D)/$(1).counts.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# bench
+TB_TOP ?= tcam_tb
+XPROP_TOP ?= tcam_xprop_tb
+SEED ?= 1
+BENCH_TESTS := workload lookup clear ring rebuild write_rate pipe_reset ring_reset reset_crossing
+BENCH_SOURCES = $(sort $(wildcard rtl/*.v models/*.v model/*.sv))
+BENCH_OPTIONS := --timescale 1ns/1ps --threads 1
+# kit models of the cells that the RTL instantiates
+CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+$(BUILD)/bench/inputs.sha256: FORCE
+	$(call stamp,$(BENCH_SOURCES) $(wildcard tb/*.sv) $(CELL_MODELS),$(SEED) $(BENCH_OPTIONS))
+
+.PHONY: $(BENCH_TESTS:%=bench-%)
+bench: $(BENCH_TESTS:%=$(BUILD)/bench/%.log)
+$(BENCH_TESTS:%=bench-%): bench-%: $(BUILD)/bench/%.log
+
+# A run passes when the simulator exits 0 and the bench's last line is BENCH PASS.
+$(BUILD)/bench/%.log: $(BUILD)/bench/inputs.sha256
+	$(POPPY) sim $(BENCH_OPTIONS) --top $(TB_TOP) --seed $(SEED) $(addprefix -v ,$(CELL_MODELS)) \
+	  $(BENCH_SOURCES) tb/tcam_tb.sv +test=$* \
+	  > $@.run 2> $(@D)/$*.stderr || { tail -n 20 $@.run $(@D)/$*.stderr; exit 1; }
+	@tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; echo "$*: no BENCH PASS"; exit 1; }
+	mv $@.run $@
+
+xprop: $(BUILD)/bench/xprop.log
+$(BUILD)/bench/xprop.log: $(BUILD)/bench/inputs.sha256
+	$(POPPY) sim $(BENCH_OPTIONS) --top $(XPROP_TOP) --seed $(SEED) $(addprefix -v ,$(CELL_MODELS)) \
+	  $(BENCH_SOURCES) tb/tcam_xprop_tb.sv \
+	  > $@.run 2> $(@D)/xprop.stderr || { tail -n 20 $@.run $(@D)/xprop.stderr; exit 1; }
+	mv $@.run $@
+
+# equivalence of the last netlist of the flow with the RTL
+# The layout flow sets EQ_NETLIST_<level> to its last netlist. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the
+# real folder with its inputs in in/. Scan outputs are compared on neither side.
+EQ_NETLIST_tcam_part ?= $(BUILD)/tcam_part/synth/tcam_part.v
+EQ_NETLIST_tcam_top ?= $(BUILD)/tcam_top/synth/tcam_top.v
+EQ_WALL_S ?= 3600
+DROP_SCAN_OUT = perl -0777 -pe 's{^(module\b.*?;)}{my $$h = $$1; $$h =~ s/\bscan_out\b\s*,?//; $$h =~ s/,(\s*)\)/$$1)/; $$h}mse; \
+  s{^(\s*)output\b([^;]*\bscan_out\b)}{$${1}wire$$2}mg'
+
+define eqcheck_rules
+.PHONY: eqcheck-$(1)
+eqcheck: eqcheck-$(1)
+eqcheck-$(1): $(BUILD)/$(1)/eqcheck/pass
+
+$(BUILD)/$(1)/eqcheck/inputs.sha256: FORCE | $$$$(EQ_NETLIST_$(1)) $$$$($(1)_MACRO_LIBS)
+	$$(call stamp,$$($(1)_SOURCES) $$(EQ_NETLIST_$(1)) $$($(1)_MACRO_LIBS),$$(SLOW_LIBS) $$($(1)_OPTIONS) $$(EQ_WALL_S))
+
+$(BUILD)/$(1)/eqcheck/pass: $(BUILD)/$(1)/eqcheck/inputs.sha256
+	rm -rf $$(@D)/run $$@
+	mkdir -p $$(@D)/run/in
+	$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)) \
+	  $$(if $$(filter tcam_part,$(1)),-G RULES=$$(RULES),--blackbox tcam_part) --remove-port scan_out \
+	  --findings $$(@D)/run/in/ref.findings -o $$(@D)/run/in/ref.v $$($(1)_SOURCES) > $$(@D)/run/ref.log 2>&1
+	$$(DROP_SCAN_OUT) $$(EQ_NETLIST_$(1)) > $$(@D)/run/in/net.v
+	if [ -d $(SYNTH_WORK)/$(1)/stages ]; then cp -r $(SYNTH_WORK)/$(1)/stages $$(@D)/run/in/stages; fi
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $$(SLOW_LIBS) $$($(1)_MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$$(subst $$(space),$$(comma) ,$$($(1)_CLOCKS))]"; \
+	  $$(if $$(word 2,$$($(1)_CLOCKS)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $$(THREADS)"; \
+	  echo "budget_wall_s: $$(EQ_WALL_S)"; \
+	  if [ -d $$(@D)/run/in/stages ]; then echo "hints: ['in/stages']"; fi; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $$(@D)/run/job.yaml
+	cd $$(@D)/run && cd -P . && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	tail -n 1 $$(@D)/run/run.log
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
