@@ -1,0 +1,48 @@
+include = "signoff/tcam_top.limits.toml"
+design = "designs/tcam_top.json"
+patience = 4
+
+[files]
+synth = "build/tcam_top/synth/tcam_top.v"
+def = "build/tcam_top/final/tcam_top.def"
+gds = "build/tcam_top/final/tcam_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcam_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcam_top.shift.sdc"]
+
+[[macro]]
+name = "tcam_part"
+lef = "build/tcam_part/final/tcam_part.lef"
+gds = "build/tcam_part/final/tcam_part.gds"
+lib = { slow = "build/tcam_part/views/tcam_part_slow.lib", typical = "build/tcam_part/views/tcam_part_typical.lib", fast = "build/tcam_part/views/tcam_part_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["pipe_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset port is asynchronous and passes a two-stage synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["pipe_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronisers are bypassed, so the tester drives the resets directly"
