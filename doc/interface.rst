@@ -349,9 +349,10 @@ Writes
 A complete message with a target from 0 to 5 is a write. The node holds up to
 two writes on the ring side and passes them in order to the pipe domain, which
 holds up to two more. A write that completes while two writes are held on the
-ring side is discarded. With the traffic that the ring sender guarantees, at
-most one write to this block in any 128 pipe clock cycles, no write is
-discarded.
+ring side is discarded. The ingress pipe leaves ``key_valid`` low in at least one cycle of any 128,
+and the ring sender issues at most one write to this block in any 128 pipe
+clock cycles. With that traffic no write is discarded, and every write takes a
+slot within 256 cycles of being ready.
 
 Each write takes one empty key slot (a cycle in which ``key_valid`` is low) and
 travels down the pipeline in it, so every key presented before that slot is
@@ -403,26 +404,36 @@ both clocks running, and may be asserted alone or together with the other.
      - Clears
      - Keeps
    * - ``pipe_rst_n``
-     - keys and writes in the pipeline, writes held on both sides of the crossing, valid masks (so no rule matches), boundaries, active bank (0)
+     - keys in the pipeline, writes held on both sides of the crossing, valid masks (so no rule matches), boundaries, active bank (0)
      - match and action memories, ring forwarding
    * - ``ring_rst_n``
      - the ring node, the message being taken, writes held on the ring side
      - writes already passed to the pipe domain, which still take their slots; every table
 
-A write is either applied whole or not at all. Software that saw a reset
-resends the writes that it can't confirm, which is harmless because each write
-names the whole state it sets.
+A write that has taken its slot when ``pipe_rst_n`` takes effect may be
+applied or dropped. Each write is applied whole or not at all, with one
+exception: a table clear writes the match memories five cycles before the action
+memories, so a pipe reset in between can leave it applied to the match memories
+only. Software
+that saw a reset resends the writes that it can't confirm, clears included,
+which is harmless because each write names the whole state it sets.
 
-While ``pipe_rst_n`` is low, and until the third rising edge of ``pipe_clk``
-after it rises, ``key_valid`` is ignored and ``res_valid``, ``res_hit``,
-``res_index`` and ``res_action`` are 0. A key sampled at that third edge or
-later is looked up normally.
+Each reset port passes a two-stage synchroniser, so the domain enters and
+leaves reset on clock edges. The pipe domain is held in reset at every rising
+edge of ``pipe_clk`` from the third after ``pipe_rst_n`` falls up to the second
+after it rises. A key sampled at those edges is dropped, and so is every key
+still in the pipeline at the first of them. ``res_valid``, ``res_hit``,
+``res_index`` and ``res_action`` are 0 from that first edge until the result of
+the first key accepted after reset. A key sampled at the third edge after
+``pipe_rst_n`` rises, or later, is looked up normally.
 
-While ``ring_rst_n`` is low, and until the third rising edge of ``ring_clk``
-after it rises, ``ring_out_valid``, ``ring_out_sop`` and ``ring_out_data`` are
-0 and flits are neither forwarded nor taken. After that, the node ignores flits
-until the next flit with ``ring_in_sop`` set, so a message cut by the reset is
-neither taken nor forwarded in part.
+The ring domain is held in reset alike, at every rising edge of ``ring_clk``
+from the third after ``ring_rst_n`` falls up to the second after it rises.
+``ring_out_valid``, ``ring_out_sop`` and ``ring_out_data`` are 0 from the first
+of those edges, and flits sampled at them are neither forwarded nor taken. From
+the third edge after ``ring_rst_n`` rises, the node ignores flits until the
+next flit with ``ring_in_sop`` set, so a message cut by the reset is neither
+taken nor forwarded in part.
 
 Scan
 ----

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements and working
+concrete cases through it: area and pins against the floorplan, timing budgets
+across boundaries and corners, clocks and power, and the design's own hazards.
+Each finding below is shown by a failing case, and the plan was changed to fix
+it. DR-12 to DR-14 come from a second round on the revised plan. Bench runs are
+named by their ``test`` plusarg, and layout figures stand in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Destination layer boundaries {22, 80, 443, 1024, 8080, 49152} become
+       {22, 53, 80, 443, 1024, 49152}, and rule R (80 to 442) moves from row
+       000011 to 000111. Both banks shared the same seven rows, so in any
+       order of the 56 row writes and the commit, port 53 or 80 is
+       misclassified for at least 7,168 cycles.
+     - high
+     - Bank 1 gives the thermometer code XOR 101010, so the banks use
+       disjoint rows. New rows are written while the old ones serve, and the
+       commit switches boundaries and codes in one slot.
+     - ``test=rebuild``, each lookup checked against the tables as they stood
+       at its K1 cycle
+   * - DR-2
+     - At 1.2 GHz the keys leave 9.5 M empty slots/s and writes may use
+       9.375 M/s. With one holding register busy about 8 cycles after its
+       slot and empty-slot gaps alternating 8 and 128, each write lags 8
+       cycles more than the last, and about the eighth write of a table load
+       overwrites the row still held on the ring side.
+     - high
+     - Writes are queued two deep on each side of the crossing. Two holding
+       registers are used in turn with the select carried in the slot, and
+       consecutive writes take consecutive empty slots.
+     - ``test=write_rate``: B0 key rate, at least 500 writes at one per 128
+       cycles, gaps alternating 8 and 128, every write applied once and in
+       order
+   * - DR-3
+     - After one write all four handshake flops are 1. A pipe reset alone
+       clears the pipe side, the synchronised request then differs from the
+       cleared flag, and the held row is written again with no message. A
+       reset in mid-toggle loses a write and shows a false acknowledge.
+     - high
+     - Each reset is also synchronised into the other domain and clears that
+       domain's end of the crossing. A cut message is dropped. The minimum
+       reset length covers both synchronisers and three ring cycles.
+     - ``test=reset_crossing``, ``test=pipe_reset``, ``test=ring_reset``:
+       memory writes equal accepted messages
+   * - DR-4
+     - The valid-mask flops sit behind clock gates enabled only by mask
+       writes, so the synchronous reset never reaches them. About half power
+       up set, about one lookup in 64 gives a false hit, and a four-state
+       simulation shows ``res_hit`` unknown.
+     - high
+     - The reset is ORed into the enable of every clock gate whose registers
+       have a reset value.
+     - four-state test (memories unknown, reset, lookups with no writes,
+       ``res_hit`` known and 0), and RTL assertions that those enables are
+       high in reset
+   * - DR-5
+     - Rule 0 of ``u_part0``, from the channel-1 memory in row 6 to the match
+       register at the inner corner: 240 ps memory output, six AND gates at
+       47 to 67 ps, 430 um of wire and two repeaters arrive at about 756 ps.
+       With setup, uncertainty and clock OCV the stage needs 826 ps, 7 ps
+       inside 833.3 ps before skew.
+     - high
+     - A register at the end of each channel (P2), with the channel vectors
+       and the valid mask combined in P3. The latency becomes 11 cycles.
+     - run record of the trial placement of the partition at the slow corner
+       with propagated clocks at 833.3 ps, listing the 256 worst match-path
+       endpoints
+   * - DR-6
+     - Eight copies of one netlist share the ring and nothing gives a block
+       its identity, so a write meant for one block is taken by all eight or
+       by none.
+     - medium
+     - A hop count in the header flit, decremented at each node. A node takes
+       the message whose count reaches it as 0.
+     - ``test=ring``: a message addressed past the block is forwarded with
+       the count decremented and the tables unchanged, one addressed to it is
+       taken
+   * - DR-7
+     - With valid and data only, a ring reset released at flit 6 of a message
+       makes the node take a data flit as a header, write a random target and
+       forward a headless tail.
+     - medium
+     - ``ring_in_sop`` and ``ring_out_sop`` mark message starts. A node
+       leaving reset neither takes nor forwards flits until the next start.
+     - ``test=ring_reset``: reset released at each flit position, no write
+       from a cut message and no headless tail at ``ring_out``
+   * - DR-8
+     - The clear wrote rows 0 to 63 only, so 1,536 of the 2,048 actions stayed
+       random, and a hit on local rule 100 returned random data.
+     - medium
+     - The clear runs over rows 0 to 255, and the match memories ignore rows
+       above 63.
+     - ``test=clear``: a hit on a rule whose action was never written returns
+       action 0
+   * - DR-9
+     - Counting K0 as edge 0, the stage list put R0 at edge 10, which gives 10
+       cycles against the 11 stated.
+     - medium
+     - The list includes the P2 channel-end register and puts R0 at edge 11.
+       Interface gives the latency with both reference edges.
+     - ``test=lookup`` asserts the latency on every lookup, and
+       ``test=workload`` prints ``key_to_result_cycles``
+   * - DR-10
+     - B0 may change about 1,200 instances of a partition and 720 of the top.
+       An LVT to SLVT swap of an AND3 gains about 10.6 ps, so B0 can bring
+       only about 300 zero-slack endpoints of a partition up by the 36.2 ps
+       they need, and an SLVT reserve kept back in A0 can't be spent.
+     - medium
+     - A0's flow repairs setup with a margin towards 833.3 ps, spending SLVT
+       within 32% where paths need it. B0 fixes the rest.
+     - run record of the routed A0 databases: instances on paths with less
+       than 36.2 ps of slack at each level, against 1,200 and 720
+   * - DR-11
+     - A 347 x 297 um partition holds 52,195 um2 of memories and cells at
+       50.6%, not the 52% planned, so the floorplan check fails.
+     - medium
+     - Die and core are given apart, with a core of about 343 x 293 um
+       (51.9%), and the channel widths are derived from the core.
+     - CI floorplan check (utilisation) on the first placed partition
+   * - DR-12
+     - A commit that toggles the bank can be neither repeated nor left out
+       around a ring reset. A resent commit that had arrived swaps back to
+       the old bank, and one that was lost leaves the old bank active, so the
+       next rebuild overwrites the rows in service.
+     - high
+     - A commit names the bank to make active and a boundary row names its
+       bank, so both can be repeated. Interface, Resets states which held
+       writes each reset drops.
+     - ``test=rebuild`` (repeated commits and boundary rows),
+       ``test=reset_crossing``
+   * - DR-13
+     - A node entering reset forwards a cut message, its header and 8 of its
+       16 data flits. The next node, still counting towards 16 data flits,
+       completes the row with the header, address and first six data flits
+       of the following message and writes a row mixed from two messages.
+     - medium
+     - Every flit with ``sop`` set ends and discards an unfinished message at
+       every node, whatever its hop count.
+     - ``test=ring``: a truncated message followed by one with a non-zero hop
+       count, nothing written
+   * - DR-14
+     - The top's IR-drop analysis stated no load for the four partitions.
+       Their memories alone draw 4 x 32 x 2.0 = 256 mW, while the top's
+       limits list only the 12 mW of the action memories, so the top's grid
+       would be judged at a small part of its load.
+     - high
+     - The top's analysis loads each partition instance with its own run's
+       power (64 mW of memories and its cells), spread over its supply pins.
+       The top's sign-off configuration names the partition as a hardened
+       block, so the load is taken from the partition's run, and the check
+       fails if it is missing.
+     - the top's sign-off run, ``ir`` check (to be run)

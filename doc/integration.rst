@@ -1,0 +1,350 @@
+Integration notes
+=================
+
+The block is a hard macro of about 734 x 654 um, delivered in two revisions
+with the same function, outline, pins and memories. A0 is timed for a
+1.15 GHz pipe clock and B0 for 1.2 GHz. The switch carries eight copies, two
+ACL stages in each of four ingress pipes, all on one table-write ring. The
+behaviour at the ports is specified in Interface, and the design in
+Specification.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Sets
+   * - GDS
+     - full layout, the four partitions and all memories merged
+     - A0, B0
+   * - LEF
+     - abstract: outline, signal pins, supply pins on M9, obstructions
+     - A0, B0 (same outline and pins)
+   * - Liberty
+     - timing view of the block
+     - A0, B0, each at SS, TT and FF
+   * - netlist
+     - final Verilog netlist, scan chains included
+     - A0, B0
+   * - SPEF
+     - extracted parasitics
+     - A0, B0, each at SS, TT and FF
+   * - SDC
+     - constraints of the block
+     - ``func`` and ``shift`` modes
+   * - partition abstract
+     - LEF, Liberty per corner, netlist and SPEF of ``tcam_part``
+     - A0, B0, for a flat timing run
+
+Make builds every view from the routed databases. Each Liberty view is written
+with one corner loaded and from constraints without a driving cell on the
+clock port, so no driver delay is counted twice. Arcs through the memories
+rest on their typical-only views with a 10% derate, so they are estimates.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Layers
+     - Ports
+   * - west, within the horizontal arm
+     - M4, M6
+     - ``pipe_clk``, ``pipe_rst_n``, ``key_valid``, ``key_data[103:0]``, ``scan_en``, ``test_mode``, ``scan_in[23:0]``
+   * - east, within the horizontal arm
+     - M4, M6
+     - ``res_valid``, ``res_hit``, ``res_index[10:0]``, ``res_action[63:0]``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``scan_out[23:0]``
+   * - north, within the vertical arm
+     - M5, M7
+     - ``hdr_in[519:0]``
+   * - south, within the vertical arm
+     - M5, M7
+     - ``hdr_out[519:0]``
+
+The header pins are in ascending bit order from west to east, three in every
+0.192 um (M5, M7, M5), and ``hdr_out[i]`` stands at the same x position as
+``hdr_in[i]``. A block that abuts on the north or south can therefore run the
+bus straight through. The position of every pin is given in the LEF.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional
+     - Shift
+   * - ``pipe_clk``
+     - 1.15 GHz (A0), 1.2 GHz (B0)
+     - 100 MHz
+   * - ``ring_clk``
+     - 250 MHz, asynchronous to ``pipe_clk``
+     - 100 MHz
+
+The Liberty view gives the latency from each clock pin to the port registers,
+and the port budgets below count from the mean of those arrivals. Both resets
+are asynchronous, active low and may be asserted alone or together at any
+time. Each must be held for the minimum length of Interface, Resets with both
+clocks running. The result and ring outputs are forced to 0 by their reset
+port directly, so each reset port has a combinational path to its domain's
+outputs. ``scan_en`` and ``test_mode`` are held low in functional
+operation.
+
+Port budgets
+------------
+
+A budget counts from the mean clock arrival at the block's port registers. An
+input budget is the latest arrival of the data at the pin, and an output
+budget is the time that the outside needs from the pin to its next capturing
+edge. The minimum is 0 for every port. Budgets are the same at both
+revisions, and the block was constrained with a ``BUFx2_ASAP7_75t_R`` driver
+and a 5 fF load on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Clock
+     - Budget
+     - Left inside at A0
+     - Left inside at B0
+   * - ``key_valid``, ``key_data``
+     - west
+     - pipe
+     - input 375 ps
+     - 469.5 ps
+     - 433.3 ps
+   * - ``res_*``
+     - east
+     - pipe
+     - output 335 ps
+     - 509.5 ps
+     - 473.3 ps
+   * - ``hdr_in``
+     - north
+     - pipe
+     - input 455 ps
+     - 389.5 ps
+     - 353.3 ps
+   * - ``hdr_out``
+     - south
+     - pipe
+     - output 455 ps
+     - 389.5 ps
+     - 353.3 ps
+   * - ``ring_in_*``
+     - east
+     - ring
+     - input 1.6 ns
+     - 2,375 ps
+     - 2,375 ps
+   * - ``ring_out_*``
+     - east
+     - ring
+     - output 1.6 ns
+     - 2,375 ps
+     - 2,375 ps
+
+The share left inside is the period less the budget and the 25 ps setup
+uncertainty.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Figure
+     - Basis
+   * - 64x256 memory
+     - 2.0 mW each, 64 mW per partition, 256 mW in all
+     - at 1.2 GHz, used at both revisions
+   * - 256x64 memory
+     - 1.5 mW each, 12 mW in all
+     - at 1.2 GHz, used at both revisions
+   * - cells
+     - to be measured
+     - workload run on the final netlists
+
+The static drop is at most 3% per rail, shared as 1.5% to the top and 1.5% to
+the partitions. The top's analysis feeds the M8 and M9 mesh at the bumps and
+loads each partition with its own run's power.
+
+The bump map is not yet given, so the analysis assumes VDD bumps on a 50 um
+pitch and VSS bumps on the same pitch offset by half of it in both directions,
+with 16 um pads over the M9 straps. That is about 14 x 13 bumps per rail over
+the die. The assumption must be confirmed by chip integration, and a coarser
+map or smaller pads calls for the top's drop to be analysed again.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Logic
+     - Clock
+   * - 0 to 5
+     - top
+     - ``pipe_clk``
+   * - 6, 7
+     - top
+     - ``ring_clk``
+   * - 8 to 11
+     - ``u_part0``
+     - ``pipe_clk``
+   * - 12 to 15
+     - ``u_part1``
+     - ``pipe_clk``
+   * - 16 to 19
+     - ``u_part2``
+     - ``pipe_clk``
+   * - 20 to 23
+     - ``u_part3``
+     - ``pipe_clk``
+
+Chain ``i`` runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
+east edge. ``test_mode`` is held high for the whole test, which makes both
+internal resets follow their ports and opens every clock gate. ``scan_en``
+high shifts the chains, with the shift clock on both clock ports. The kit's
+scan flops have an inverting output, so each chain's order and inversions are
+taken from the netlist. B0 adds no flop and keeps the chains of A0.
+
+The ring
+--------
+
+The eight copies stand on one ring, and each forwards a flit one ``ring_clk``
+cycle after it arrives. The hop count in the header flit is the number of
+blocks that a message passes before the one it addresses. The first block
+after the sender is reached with count 0 and the eighth with count 7. Each
+block decrements the count of a message it forwards and takes the message
+whose count is 0, which it does not forward. A message with a count of 8 or
+more passes all eight blocks with its count reduced by 8. The message format
+is given in Interface, Ring messages.
+
+The sender must send at most one write to one block in any 128 pipe clock
+cycles, which is 111.3 ns at A0 and 106.7 ns at B0. A message is 18 flits,
+72 ns without idle cycles, so writes to one block must end at least 28 ring
+cycles (112 ns) apart, for example 18 flits followed by 10 idle cycles.
+Messages to different blocks may follow each other with no gap. The ingress
+pipe must leave ``key_valid`` low in at least one cycle of any 128, because
+each write takes an empty key slot.
+
+The block has no read path, so software keeps its own copy of every table.
+Every write names the whole state it sets, so a write can be repeated without
+harm.
+
+Loading the tables
+------------------
+
+After power-up and reset, every valid mask is 0, every boundary is 0 and bank
+0 is active, so every port encodes as 111111, a value that no bank 1 code
+takes. The memories hold random data. Software loads each block in this
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Writes
+     - Target
+     - Messages
+   * - 1
+     - table clear of rows 0 to 255
+     - 5
+     - 256
+   * - 2
+     - match rows, port slices coded for bank 1
+     - 0
+     - up to 8,192
+   * - 3
+     - action rows
+     - 2
+     - up to 512
+   * - 4
+     - boundary rows of bank 1, both ports
+     - 3
+     - 2
+   * - 5
+     - commit of bank 1
+     - 4
+     - 1
+   * - 6
+     - mask rows, partition 0 half A first, in rule order
+     - 1
+     - 8
+
+The clear comes first because it also writes rows 0 to 63 of the match
+memories. No rule is valid until step 6, so every lookup misses during steps 1
+to 5. Actions, boundaries and the bank are in place before any rule becomes
+valid, and because the masks are written in rule order, a lookup during step 6
+returns either its final result or a miss. A full load is 8,971 messages,
+about 1.0 ms for one block at 112 ns per write. Loading all eight copies takes
+about 5.2 ms, because every message passes the sender's link.
+
+Rules added later are written with their action and rows first and their mask
+row last. A rule is removed by its mask row first.
+
+Rebuilding the boundaries
+-------------------------
+
+A change of boundaries recodes the four port slices of every rule. With bank
+``a`` active and ``b`` the other bank, software sends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Writes
+     - Target
+     - Messages
+   * - 1
+     - boundary rows of bank ``b``, both ports
+     - 3
+     - 2
+   * - 2
+     - rows of the seven bank ``b`` codes in each port slice, half and partition
+     - 0
+     - 224
+   * - 3
+     - commit of bank ``b``
+     - 4
+     - 1
+
+Bank ``b`` holds both ports, so the boundaries of the port that does not
+change are written too. Keys ahead of the commit's slot use bank ``a``'s
+boundaries and rows, and keys behind it use bank ``b``'s, so no lookup is
+misclassified. Writes take slots in message order, so any write sent after the
+commit reaches only keys encoded with bank ``b``, and the rows of bank ``a``'s
+codes are free for the next rebuild. Between rebuilds, rule changes write the
+rows of the active bank's codes.
+
+After a reset
+-------------
+
+A ring reset drops the message being taken and the writes held on the ring
+side (Interface, Resets). At most the last four writes to a block can be lost
+that way: two held, one being taken and one in transit on the ring. Software
+resends, in their order, the last four writes that it sent to each block
+before the reset and any write that it sent during the reset. A commit or
+boundary row among them is repeated unchanged, which leaves the same bank
+active. The sender resumes once the blocks take flits again, as given in
+Interface, Resets.
+
+A pipe reset drops every write in the pipeline and on both sides of the
+crossing, and clears the masks, the boundaries and the active bank. The match
+and action memories keep their contents. At most the last five writes to a block
+are lost: two in each queue and one being taken. Software resends the match
+rows, action rows and clears among the last five writes that it sent to the block before
+the reset and any that it sent during the reset. It then writes the boundary rows of the bank that the
+rows are coded for, commits that bank, and writes the masks last in rule
+order, as in a table load.
