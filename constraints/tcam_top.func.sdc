@@ -25,3 +25,10 @@ if {!([info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE))} {
 }
 
 source [file join [file dirname [info script]] tcam_top.sdc]
+
+# With SCAN_FREE the layout flow times scan_en too. It only changes between
+# shift and capture at the 100 MHz test clock, so its paths get one shift
+# period, not one pipe period.
+if {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE)} {
+    set_max_delay -from [get_ports scan_en] 10000
+}

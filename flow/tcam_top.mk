@@ -7,7 +7,7 @@ tcam_top_hooks ?= $(wildcard $(FLOW_ROOT)/tools/pnr_hooks_top.tcl)
 TOP_THREADS ?= 4
 TOP_CPUS ?=
 
-# The flow's SDC leaves scan_en and test_mode free under SCAN_FREE, so that
+# The flow's SDC leaves scan_en free under SCAN_FREE, so that
 # shift paths are timed and repaired with the functional ones.
 tcam_top_env = TOP_RESULTS=$(tcam_top_build) TOP_NETLIST=$(tcam_top_netlist) TOP_SDC=$(tcam_top_sdc) \
   PART_LEF=$(tcam_top_part_lef) 'PART_LIBS=$(tcam_top_part_libs)' PNR_HOOKS=$(tcam_top_hooks) \

@@ -8,8 +8,8 @@ module tcam_action (
   input [7:0] ram_enable,
   input ram_write,
   input [7:0] ram_addr,
-  input write_clear,
-  input write_sel,
+  input [3:0] write_clear,
+  input [3:0] write_sel,
   input [255:0] entry_data0,
   input [255:0] entry_data1,
   input [1:0] hold_load,
@@ -22,8 +22,13 @@ module tcam_action (
   // write data
   // Entry data reaches wd_in on a two-cycle path. A clear writes zeros
   // whatever the entry holds.
-  wire [255:0] entry_data = write_sel ? entry_data1 : entry_data0;
-  wire [255:0] write_data = write_clear ? 256'd0 : entry_data;
+  reg [255:0] write_data;
+  integer part;
+
+  always @* begin
+    for (part = 0; part < 4; part = part + 1)
+      write_data[64*part +: 64] = write_clear[part] ? 64'd0 : (write_sel[part] ? entry_data1[64*part +: 64] : entry_data0[64*part +: 64]);
+  end
 
   // a0 action memories
   wire [63:0] read_data [0:7];
@@ -78,7 +83,7 @@ module tcam_action (
   // entry checks
   // An entry that fills at edge E shows hold_load during the cycle after E.
   // It must not fill at the action write edge or at the edge before.
-  wire action_write = ram_write && !write_clear;
+  wire action_write = ram_write && !write_clear[0];
   reg action_write_q;
   reg action_sel_q;
 
@@ -90,11 +95,11 @@ module tcam_action (
   end
 
   always @(posedge pipe_clk)
-    action_sel_q <= write_sel;
+    action_sel_q <= write_sel[0];
 
   always @(posedge pipe_clk) begin
     if (pipe_rst_n) begin
-      assert (!(action_write && hold_load[write_sel]));
+      assert (!(action_write && hold_load[write_sel[0]]));
       assert (!(action_write_q && hold_load[action_sel_q]));
       assert (!(ram_write && lookup_valid));
     end

@@ -14,8 +14,8 @@ module tcam_merge (
   output reg [7:0] ram_enable_q,
   output reg ram_write_q,
   output reg [7:0] ram_addr_q,
-  output reg write_clear_q,
-  output reg write_sel_q
+  output reg [3:0] write_clear_q,
+  output reg [3:0] write_sel_q
 );
 
   // action slot delay, edges 3 to 7
@@ -82,8 +82,13 @@ module tcam_merge (
   always @(posedge pipe_clk) begin
     lookup_index_q <= {winner, local_index};
     ram_addr_q <= slot_valid ? slot_addr[7:0] : local_index[7:0];
-    write_clear_q <= slot_clear;
-    write_sel_q <= slot_sel_q[4];
+  end
+
+  // One copy of the write select and clear for each partition's pair of
+  // action memories, because a single register would drive 512 wd_in pins.
+  always @(posedge pipe_clk) begin
+    write_clear_q <= {4{slot_clear}};
+    write_sel_q <= {4{slot_sel_q[4]}};
   end
 
   // partition and slot checks

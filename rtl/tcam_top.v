@@ -248,8 +248,8 @@ module tcam_top (
   wire [7:0] ram_enable;
   wire ram_write;
   wire [7:0] ram_addr;
-  wire write_clear;
-  wire write_sel;
+  wire [3:0] write_clear;
+  wire [3:0] write_sel;
 
   tcam_merge u_merge (
     .pipe_clk(pipe_clk),

@@ -8,6 +8,7 @@ hook place
 
 set_placement_padding -global -left $place_pad -right $place_pad
 global_placement -timing_driven -density $place_density
+detailed_placement
 
 # scan chains by location
 set block [ord::get_db_block]
@@ -39,9 +40,10 @@ proc clock_source {net} {
   return ""
 }
 
-# The chains run up the south header arm, out and back along the west and
-# then the east half of the horizontal arm, and up the north header arm, in
-# bands that turn at each end, so that the only long links follow the arms.
+# The chains are ordered on legal places. They run up the south header arm,
+# out and back along the west and then the east half of the horizontal arm,
+# and up the north header arm, in bands that turn at each end, so that the
+# only long links follow the vertical arm.
 set arm_x0 [lindex [box_um [$block findInst u_part0]] 2]
 set arm_x1 [lindex [box_um [$block findInst u_part1]] 0]
 set arm_y0 [lindex [box_um [$block findInst u_part2]] 3]
@@ -153,6 +155,7 @@ dict for {kind area} $areas {
   puts $report [format "%-14s %12.1f um2" $kind $area]
 }
 puts $report [format "utilisation    %12.1f %%" [expr {100.0 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / $core_area}]]
+puts $report [format "cells in arms  %12.1f %%" [expr {100.0 * ([dict get $areas cells] + [dict get $areas taps]) / ($core_area - [dict get $areas macros])}]]
 close $report
 
 # paths across the partition boundary
