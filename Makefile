@@ -2,12 +2,30 @@
 BUILD   ?= build
 THREADS ?= 8
 LEVELS  := tcam_part tcam_top
+SIGNOFF ?= signoff
+PYTHON  ?= python3
 
-.PHONY: all rtl bench xprop synth place ci signoff handoff clean
+.PHONY: all ci ci-function ci-flow ci-early clean
 all: place
 
 include tools/tools.mk
 include flow/flow.mk
+
+# continuous integration
+# Function checks of both levels, the partition through global placement with
+# its equivalence and floorplan checks, and the early constraint checks of
+# every level.
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/tcam_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/tcam_top.function
+	$(SIGNOFF) run signoff/tcam_part.toml --only lock,design --out $(BUILD)/ci/tcam_part.function
+
+ci-flow: tcam_part-place eqcheck-tcam_part tcam_part-check tcam_part-check-bad
+
+ci-early: tcam_part-place synth-tcam_top
+	$(SIGNOFF) run signoff/tcam_part.toml --early $(BUILD)/tcam_part/place/tcam_part.def
+	$(SIGNOFF) run signoff/tcam_top.toml --early $(BUILD)/tcam_top/synth/tcam_top.v
 
 clean:
 	rm -rf $(BUILD)/*
