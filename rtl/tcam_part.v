@@ -30,29 +30,22 @@ module tcam_part #(
   // chains are stitched in layout
   assign scan_out = 4'd0;
 
-  // p0 input registers
-  reg key_valid_q;
-  reg [95:0] key_q;
-  reg slot_valid_q;
-  reg [2:0] slot_target_q;
-  reg [10:0] slot_addr_q;
-  reg slot_sel_q;
+  // The reset port arrives late from the top, so it is registered here and
+  // copied once per channel, once for the inner corner and once for the valid
+  // masks with their write slot and gates. The partition enters and leaves
+  // reset one cycle after the top.
+  reg reset_chan1_q;
+  reg reset_chan2_q;
+  reg reset_chan3_q;
+  reg reset_corner_q;
+  reg reset_mask_q;
 
   always @(posedge pipe_clk) begin
-    if (!pipe_rst_n) begin
-      key_valid_q <= 1'b0;
-      slot_valid_q <= 1'b0;
-    end else begin
-      key_valid_q <= key_valid;
-      slot_valid_q <= wr_valid;
-    end
-  end
-
-  always @(posedge pipe_clk) begin
-    key_q <= key_data;
-    slot_target_q <= wr_target;
-    slot_addr_q <= wr_addr;
-    slot_sel_q <= wr_sel;
+    reset_chan1_q <= !pipe_rst_n;
+    reset_chan2_q <= !pipe_rst_n;
+    reset_chan3_q <= !pipe_rst_n;
+    reset_corner_q <= !pipe_rst_n;
+    reset_mask_q <= !pipe_rst_n;
   end
 
   // holding registers
@@ -71,58 +64,115 @@ module tcam_part #(
     hold1_q <= hold_data;
 
   // write slot decode
-  wire match_write = slot_valid_q && slot_target_q == TARGET_MATCH;
-  wire clear_write = slot_valid_q && slot_target_q == TARGET_CLEAR && slot_addr_q[7:6] == 2'd0;
-  wire mask_write = slot_valid_q && slot_target_q == TARGET_MASK;
-  wire macro_write = match_write || clear_write;
+  wire match_write = wr_valid && wr_target == TARGET_MATCH;
+  wire clear_write = wr_valid && wr_target == TARGET_CLEAR && wr_addr[7:6] == 2'd0;
+  wire mask_write = wr_valid && wr_target == TARGET_MASK;
 
-  // A macro write is dropped at an edge that samples reset, like every
-  // other write in the pipeline.
-  wire [15:0] slice_select = 16'd1 << slot_addr_q[10:7];
-  wire [15:0] write_a = {16{pipe_rst_n}} & ({16{clear_write}} | {16{match_write && !slot_addr_q[6]}} & slice_select);
-  wire [15:0] write_b = {16{pipe_rst_n}} & ({16{clear_write}} | {16{match_write && slot_addr_q[6]}} & slice_select);
-  wire [15:0] enable_a = write_a | {16{key_valid_q}};
-  wire [15:0] enable_b = write_b | {16{key_valid_q}};
+  wire [15:0] slice_select = 16'd1 << wr_addr[10:7];
+  wire [15:0] write_a = {16{clear_write}} | {16{match_write && !wr_addr[6]}} & slice_select;
+  wire [15:0] write_b = {16{clear_write}} | {16{match_write && wr_addr[6]}} & slice_select;
 
-  wire [95:0] ram_addr = key_valid_q ? key_q : {16{slot_addr_q[5:0]}};
-  wire [255:0] write_data = slot_sel_q ? hold1_q : hold0_q;
+  // p0 registers at the inner corner
+  reg key_valid_q;
+  reg [1:0] mask_write_p0_q;
+  reg mask_sel_p0_q;
+
+  always @(posedge pipe_clk) begin
+    if (reset_corner_q)
+      key_valid_q <= 1'b0;
+    else
+      key_valid_q <= key_valid;
+  end
+
+  always @(posedge pipe_clk) begin
+    if (reset_mask_q)
+      mask_write_p0_q <= 2'd0;
+    else
+      mask_write_p0_q <= {mask_write && wr_addr[6], mask_write && !wr_addr[6]};
+  end
+
+  always @(posedge pipe_clk)
+    mask_sel_p0_q <= wr_sel;
+
+  // p0 registers, one set beside each memory
+  wire [15:0] ce_a;
+  wire [15:0] ce_b;
+  wire [15:0] we_a;
+  wire [15:0] we_b;
+  wire [5:0] addr_a [0:15];
+  wire [5:0] addr_b [0:15];
+  wire [255:0] wd_a [0:15];
+  wire [255:0] wd_b [0:15];
+
+  tcam_part_slot u_slot_s0_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[0]), .key_row(key_data[6*0 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[0]), .we(we_a[0]), .addr(addr_a[0]), .write_data(wd_a[0]));
+  tcam_part_slot u_slot_s0_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[0]), .key_row(key_data[6*0 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[0]), .we(we_b[0]), .addr(addr_b[0]), .write_data(wd_b[0]));
+  tcam_part_slot u_slot_s1_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[1]), .key_row(key_data[6*1 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[1]), .we(we_a[1]), .addr(addr_a[1]), .write_data(wd_a[1]));
+  tcam_part_slot u_slot_s1_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[1]), .key_row(key_data[6*1 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[1]), .we(we_b[1]), .addr(addr_b[1]), .write_data(wd_b[1]));
+  tcam_part_slot u_slot_s2_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[2]), .key_row(key_data[6*2 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[2]), .we(we_a[2]), .addr(addr_a[2]), .write_data(wd_a[2]));
+  tcam_part_slot u_slot_s2_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[2]), .key_row(key_data[6*2 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[2]), .we(we_b[2]), .addr(addr_b[2]), .write_data(wd_b[2]));
+  tcam_part_slot u_slot_s3_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[3]), .key_row(key_data[6*3 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[3]), .we(we_a[3]), .addr(addr_a[3]), .write_data(wd_a[3]));
+  tcam_part_slot u_slot_s3_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[3]), .key_row(key_data[6*3 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[3]), .we(we_b[3]), .addr(addr_b[3]), .write_data(wd_b[3]));
+  tcam_part_slot u_slot_s4_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[4]), .key_row(key_data[6*4 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[4]), .we(we_a[4]), .addr(addr_a[4]), .write_data(wd_a[4]));
+  tcam_part_slot u_slot_s4_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[4]), .key_row(key_data[6*4 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[4]), .we(we_b[4]), .addr(addr_b[4]), .write_data(wd_b[4]));
+  tcam_part_slot u_slot_s5_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[5]), .key_row(key_data[6*5 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[5]), .we(we_a[5]), .addr(addr_a[5]), .write_data(wd_a[5]));
+  tcam_part_slot u_slot_s5_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[5]), .key_row(key_data[6*5 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[5]), .we(we_b[5]), .addr(addr_b[5]), .write_data(wd_b[5]));
+  tcam_part_slot u_slot_s6_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[6]), .key_row(key_data[6*6 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[6]), .we(we_a[6]), .addr(addr_a[6]), .write_data(wd_a[6]));
+  tcam_part_slot u_slot_s6_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[6]), .key_row(key_data[6*6 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[6]), .we(we_b[6]), .addr(addr_b[6]), .write_data(wd_b[6]));
+  tcam_part_slot u_slot_s7_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[7]), .key_row(key_data[6*7 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[7]), .we(we_a[7]), .addr(addr_a[7]), .write_data(wd_a[7]));
+  tcam_part_slot u_slot_s7_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[7]), .key_row(key_data[6*7 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[7]), .we(we_b[7]), .addr(addr_b[7]), .write_data(wd_b[7]));
+  tcam_part_slot u_slot_s8_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[8]), .key_row(key_data[6*8 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[8]), .we(we_a[8]), .addr(addr_a[8]), .write_data(wd_a[8]));
+  tcam_part_slot u_slot_s8_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[8]), .key_row(key_data[6*8 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[8]), .we(we_b[8]), .addr(addr_b[8]), .write_data(wd_b[8]));
+  tcam_part_slot u_slot_s9_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[9]), .key_row(key_data[6*9 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[9]), .we(we_a[9]), .addr(addr_a[9]), .write_data(wd_a[9]));
+  tcam_part_slot u_slot_s9_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[9]), .key_row(key_data[6*9 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[9]), .we(we_b[9]), .addr(addr_b[9]), .write_data(wd_b[9]));
+  tcam_part_slot u_slot_s10_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[10]), .key_row(key_data[6*10 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[10]), .we(we_a[10]), .addr(addr_a[10]), .write_data(wd_a[10]));
+  tcam_part_slot u_slot_s10_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[10]), .key_row(key_data[6*10 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[10]), .we(we_b[10]), .addr(addr_b[10]), .write_data(wd_b[10]));
+  tcam_part_slot u_slot_s11_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[11]), .key_row(key_data[6*11 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[11]), .we(we_a[11]), .addr(addr_a[11]), .write_data(wd_a[11]));
+  tcam_part_slot u_slot_s11_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[11]), .key_row(key_data[6*11 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[11]), .we(we_b[11]), .addr(addr_b[11]), .write_data(wd_b[11]));
+  tcam_part_slot u_slot_s12_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_a[12]), .key_row(key_data[6*12 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[12]), .we(we_a[12]), .addr(addr_a[12]), .write_data(wd_a[12]));
+  tcam_part_slot u_slot_s12_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_b[12]), .key_row(key_data[6*12 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[12]), .we(we_b[12]), .addr(addr_b[12]), .write_data(wd_b[12]));
+  tcam_part_slot u_slot_s13_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_a[13]), .key_row(key_data[6*13 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[13]), .we(we_a[13]), .addr(addr_a[13]), .write_data(wd_a[13]));
+  tcam_part_slot u_slot_s13_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_b[13]), .key_row(key_data[6*13 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[13]), .we(we_b[13]), .addr(addr_b[13]), .write_data(wd_b[13]));
+  tcam_part_slot u_slot_s14_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_a[14]), .key_row(key_data[6*14 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[14]), .we(we_a[14]), .addr(addr_a[14]), .write_data(wd_a[14]));
+  tcam_part_slot u_slot_s14_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_b[14]), .key_row(key_data[6*14 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[14]), .we(we_b[14]), .addr(addr_b[14]), .write_data(wd_b[14]));
+  tcam_part_slot u_slot_s15_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_a[15]), .key_row(key_data[6*15 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[15]), .we(we_a[15]), .addr(addr_a[15]), .write_data(wd_a[15]));
+  tcam_part_slot u_slot_s15_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_b[15]), .key_row(key_data[6*15 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[15]), .we(we_b[15]), .addr(addr_b[15]), .write_data(wd_b[15]));
 
   // p1 match memories
   wire [255:0] rd_a [0:15];
   wire [255:0] rd_b [0:15];
 
-  tcam_ram_64x256 u_ram_s0_a (.clk(pipe_clk), .ce_in(enable_a[0]), .we_in(write_a[0]), .addr_in(ram_addr[6*0 +: 6]), .wd_in(write_data), .rd_out(rd_a[0]));
-  tcam_ram_64x256 u_ram_s0_b (.clk(pipe_clk), .ce_in(enable_b[0]), .we_in(write_b[0]), .addr_in(ram_addr[6*0 +: 6]), .wd_in(write_data), .rd_out(rd_b[0]));
-  tcam_ram_64x256 u_ram_s1_a (.clk(pipe_clk), .ce_in(enable_a[1]), .we_in(write_a[1]), .addr_in(ram_addr[6*1 +: 6]), .wd_in(write_data), .rd_out(rd_a[1]));
-  tcam_ram_64x256 u_ram_s1_b (.clk(pipe_clk), .ce_in(enable_b[1]), .we_in(write_b[1]), .addr_in(ram_addr[6*1 +: 6]), .wd_in(write_data), .rd_out(rd_b[1]));
-  tcam_ram_64x256 u_ram_s2_a (.clk(pipe_clk), .ce_in(enable_a[2]), .we_in(write_a[2]), .addr_in(ram_addr[6*2 +: 6]), .wd_in(write_data), .rd_out(rd_a[2]));
-  tcam_ram_64x256 u_ram_s2_b (.clk(pipe_clk), .ce_in(enable_b[2]), .we_in(write_b[2]), .addr_in(ram_addr[6*2 +: 6]), .wd_in(write_data), .rd_out(rd_b[2]));
-  tcam_ram_64x256 u_ram_s3_a (.clk(pipe_clk), .ce_in(enable_a[3]), .we_in(write_a[3]), .addr_in(ram_addr[6*3 +: 6]), .wd_in(write_data), .rd_out(rd_a[3]));
-  tcam_ram_64x256 u_ram_s3_b (.clk(pipe_clk), .ce_in(enable_b[3]), .we_in(write_b[3]), .addr_in(ram_addr[6*3 +: 6]), .wd_in(write_data), .rd_out(rd_b[3]));
-  tcam_ram_64x256 u_ram_s4_a (.clk(pipe_clk), .ce_in(enable_a[4]), .we_in(write_a[4]), .addr_in(ram_addr[6*4 +: 6]), .wd_in(write_data), .rd_out(rd_a[4]));
-  tcam_ram_64x256 u_ram_s4_b (.clk(pipe_clk), .ce_in(enable_b[4]), .we_in(write_b[4]), .addr_in(ram_addr[6*4 +: 6]), .wd_in(write_data), .rd_out(rd_b[4]));
-  tcam_ram_64x256 u_ram_s5_a (.clk(pipe_clk), .ce_in(enable_a[5]), .we_in(write_a[5]), .addr_in(ram_addr[6*5 +: 6]), .wd_in(write_data), .rd_out(rd_a[5]));
-  tcam_ram_64x256 u_ram_s5_b (.clk(pipe_clk), .ce_in(enable_b[5]), .we_in(write_b[5]), .addr_in(ram_addr[6*5 +: 6]), .wd_in(write_data), .rd_out(rd_b[5]));
-  tcam_ram_64x256 u_ram_s6_a (.clk(pipe_clk), .ce_in(enable_a[6]), .we_in(write_a[6]), .addr_in(ram_addr[6*6 +: 6]), .wd_in(write_data), .rd_out(rd_a[6]));
-  tcam_ram_64x256 u_ram_s6_b (.clk(pipe_clk), .ce_in(enable_b[6]), .we_in(write_b[6]), .addr_in(ram_addr[6*6 +: 6]), .wd_in(write_data), .rd_out(rd_b[6]));
-  tcam_ram_64x256 u_ram_s7_a (.clk(pipe_clk), .ce_in(enable_a[7]), .we_in(write_a[7]), .addr_in(ram_addr[6*7 +: 6]), .wd_in(write_data), .rd_out(rd_a[7]));
-  tcam_ram_64x256 u_ram_s7_b (.clk(pipe_clk), .ce_in(enable_b[7]), .we_in(write_b[7]), .addr_in(ram_addr[6*7 +: 6]), .wd_in(write_data), .rd_out(rd_b[7]));
-  tcam_ram_64x256 u_ram_s8_a (.clk(pipe_clk), .ce_in(enable_a[8]), .we_in(write_a[8]), .addr_in(ram_addr[6*8 +: 6]), .wd_in(write_data), .rd_out(rd_a[8]));
-  tcam_ram_64x256 u_ram_s8_b (.clk(pipe_clk), .ce_in(enable_b[8]), .we_in(write_b[8]), .addr_in(ram_addr[6*8 +: 6]), .wd_in(write_data), .rd_out(rd_b[8]));
-  tcam_ram_64x256 u_ram_s9_a (.clk(pipe_clk), .ce_in(enable_a[9]), .we_in(write_a[9]), .addr_in(ram_addr[6*9 +: 6]), .wd_in(write_data), .rd_out(rd_a[9]));
-  tcam_ram_64x256 u_ram_s9_b (.clk(pipe_clk), .ce_in(enable_b[9]), .we_in(write_b[9]), .addr_in(ram_addr[6*9 +: 6]), .wd_in(write_data), .rd_out(rd_b[9]));
-  tcam_ram_64x256 u_ram_s10_a (.clk(pipe_clk), .ce_in(enable_a[10]), .we_in(write_a[10]), .addr_in(ram_addr[6*10 +: 6]), .wd_in(write_data), .rd_out(rd_a[10]));
-  tcam_ram_64x256 u_ram_s10_b (.clk(pipe_clk), .ce_in(enable_b[10]), .we_in(write_b[10]), .addr_in(ram_addr[6*10 +: 6]), .wd_in(write_data), .rd_out(rd_b[10]));
-  tcam_ram_64x256 u_ram_s11_a (.clk(pipe_clk), .ce_in(enable_a[11]), .we_in(write_a[11]), .addr_in(ram_addr[6*11 +: 6]), .wd_in(write_data), .rd_out(rd_a[11]));
-  tcam_ram_64x256 u_ram_s11_b (.clk(pipe_clk), .ce_in(enable_b[11]), .we_in(write_b[11]), .addr_in(ram_addr[6*11 +: 6]), .wd_in(write_data), .rd_out(rd_b[11]));
-  tcam_ram_64x256 u_ram_s12_a (.clk(pipe_clk), .ce_in(enable_a[12]), .we_in(write_a[12]), .addr_in(ram_addr[6*12 +: 6]), .wd_in(write_data), .rd_out(rd_a[12]));
-  tcam_ram_64x256 u_ram_s12_b (.clk(pipe_clk), .ce_in(enable_b[12]), .we_in(write_b[12]), .addr_in(ram_addr[6*12 +: 6]), .wd_in(write_data), .rd_out(rd_b[12]));
-  tcam_ram_64x256 u_ram_s13_a (.clk(pipe_clk), .ce_in(enable_a[13]), .we_in(write_a[13]), .addr_in(ram_addr[6*13 +: 6]), .wd_in(write_data), .rd_out(rd_a[13]));
-  tcam_ram_64x256 u_ram_s13_b (.clk(pipe_clk), .ce_in(enable_b[13]), .we_in(write_b[13]), .addr_in(ram_addr[6*13 +: 6]), .wd_in(write_data), .rd_out(rd_b[13]));
-  tcam_ram_64x256 u_ram_s14_a (.clk(pipe_clk), .ce_in(enable_a[14]), .we_in(write_a[14]), .addr_in(ram_addr[6*14 +: 6]), .wd_in(write_data), .rd_out(rd_a[14]));
-  tcam_ram_64x256 u_ram_s14_b (.clk(pipe_clk), .ce_in(enable_b[14]), .we_in(write_b[14]), .addr_in(ram_addr[6*14 +: 6]), .wd_in(write_data), .rd_out(rd_b[14]));
-  tcam_ram_64x256 u_ram_s15_a (.clk(pipe_clk), .ce_in(enable_a[15]), .we_in(write_a[15]), .addr_in(ram_addr[6*15 +: 6]), .wd_in(write_data), .rd_out(rd_a[15]));
-  tcam_ram_64x256 u_ram_s15_b (.clk(pipe_clk), .ce_in(enable_b[15]), .we_in(write_b[15]), .addr_in(ram_addr[6*15 +: 6]), .wd_in(write_data), .rd_out(rd_b[15]));
+  tcam_ram_64x256 u_ram_s0_a (.clk(pipe_clk), .ce_in(ce_a[0]), .we_in(we_a[0]), .addr_in(addr_a[0]), .wd_in(wd_a[0]), .rd_out(rd_a[0]));
+  tcam_ram_64x256 u_ram_s0_b (.clk(pipe_clk), .ce_in(ce_b[0]), .we_in(we_b[0]), .addr_in(addr_b[0]), .wd_in(wd_b[0]), .rd_out(rd_b[0]));
+  tcam_ram_64x256 u_ram_s1_a (.clk(pipe_clk), .ce_in(ce_a[1]), .we_in(we_a[1]), .addr_in(addr_a[1]), .wd_in(wd_a[1]), .rd_out(rd_a[1]));
+  tcam_ram_64x256 u_ram_s1_b (.clk(pipe_clk), .ce_in(ce_b[1]), .we_in(we_b[1]), .addr_in(addr_b[1]), .wd_in(wd_b[1]), .rd_out(rd_b[1]));
+  tcam_ram_64x256 u_ram_s2_a (.clk(pipe_clk), .ce_in(ce_a[2]), .we_in(we_a[2]), .addr_in(addr_a[2]), .wd_in(wd_a[2]), .rd_out(rd_a[2]));
+  tcam_ram_64x256 u_ram_s2_b (.clk(pipe_clk), .ce_in(ce_b[2]), .we_in(we_b[2]), .addr_in(addr_b[2]), .wd_in(wd_b[2]), .rd_out(rd_b[2]));
+  tcam_ram_64x256 u_ram_s3_a (.clk(pipe_clk), .ce_in(ce_a[3]), .we_in(we_a[3]), .addr_in(addr_a[3]), .wd_in(wd_a[3]), .rd_out(rd_a[3]));
+  tcam_ram_64x256 u_ram_s3_b (.clk(pipe_clk), .ce_in(ce_b[3]), .we_in(we_b[3]), .addr_in(addr_b[3]), .wd_in(wd_b[3]), .rd_out(rd_b[3]));
+  tcam_ram_64x256 u_ram_s4_a (.clk(pipe_clk), .ce_in(ce_a[4]), .we_in(we_a[4]), .addr_in(addr_a[4]), .wd_in(wd_a[4]), .rd_out(rd_a[4]));
+  tcam_ram_64x256 u_ram_s4_b (.clk(pipe_clk), .ce_in(ce_b[4]), .we_in(we_b[4]), .addr_in(addr_b[4]), .wd_in(wd_b[4]), .rd_out(rd_b[4]));
+  tcam_ram_64x256 u_ram_s5_a (.clk(pipe_clk), .ce_in(ce_a[5]), .we_in(we_a[5]), .addr_in(addr_a[5]), .wd_in(wd_a[5]), .rd_out(rd_a[5]));
+  tcam_ram_64x256 u_ram_s5_b (.clk(pipe_clk), .ce_in(ce_b[5]), .we_in(we_b[5]), .addr_in(addr_b[5]), .wd_in(wd_b[5]), .rd_out(rd_b[5]));
+  tcam_ram_64x256 u_ram_s6_a (.clk(pipe_clk), .ce_in(ce_a[6]), .we_in(we_a[6]), .addr_in(addr_a[6]), .wd_in(wd_a[6]), .rd_out(rd_a[6]));
+  tcam_ram_64x256 u_ram_s6_b (.clk(pipe_clk), .ce_in(ce_b[6]), .we_in(we_b[6]), .addr_in(addr_b[6]), .wd_in(wd_b[6]), .rd_out(rd_b[6]));
+  tcam_ram_64x256 u_ram_s7_a (.clk(pipe_clk), .ce_in(ce_a[7]), .we_in(we_a[7]), .addr_in(addr_a[7]), .wd_in(wd_a[7]), .rd_out(rd_a[7]));
+  tcam_ram_64x256 u_ram_s7_b (.clk(pipe_clk), .ce_in(ce_b[7]), .we_in(we_b[7]), .addr_in(addr_b[7]), .wd_in(wd_b[7]), .rd_out(rd_b[7]));
+  tcam_ram_64x256 u_ram_s8_a (.clk(pipe_clk), .ce_in(ce_a[8]), .we_in(we_a[8]), .addr_in(addr_a[8]), .wd_in(wd_a[8]), .rd_out(rd_a[8]));
+  tcam_ram_64x256 u_ram_s8_b (.clk(pipe_clk), .ce_in(ce_b[8]), .we_in(we_b[8]), .addr_in(addr_b[8]), .wd_in(wd_b[8]), .rd_out(rd_b[8]));
+  tcam_ram_64x256 u_ram_s9_a (.clk(pipe_clk), .ce_in(ce_a[9]), .we_in(we_a[9]), .addr_in(addr_a[9]), .wd_in(wd_a[9]), .rd_out(rd_a[9]));
+  tcam_ram_64x256 u_ram_s9_b (.clk(pipe_clk), .ce_in(ce_b[9]), .we_in(we_b[9]), .addr_in(addr_b[9]), .wd_in(wd_b[9]), .rd_out(rd_b[9]));
+  tcam_ram_64x256 u_ram_s10_a (.clk(pipe_clk), .ce_in(ce_a[10]), .we_in(we_a[10]), .addr_in(addr_a[10]), .wd_in(wd_a[10]), .rd_out(rd_a[10]));
+  tcam_ram_64x256 u_ram_s10_b (.clk(pipe_clk), .ce_in(ce_b[10]), .we_in(we_b[10]), .addr_in(addr_b[10]), .wd_in(wd_b[10]), .rd_out(rd_b[10]));
+  tcam_ram_64x256 u_ram_s11_a (.clk(pipe_clk), .ce_in(ce_a[11]), .we_in(we_a[11]), .addr_in(addr_a[11]), .wd_in(wd_a[11]), .rd_out(rd_a[11]));
+  tcam_ram_64x256 u_ram_s11_b (.clk(pipe_clk), .ce_in(ce_b[11]), .we_in(we_b[11]), .addr_in(addr_b[11]), .wd_in(wd_b[11]), .rd_out(rd_b[11]));
+  tcam_ram_64x256 u_ram_s12_a (.clk(pipe_clk), .ce_in(ce_a[12]), .we_in(we_a[12]), .addr_in(addr_a[12]), .wd_in(wd_a[12]), .rd_out(rd_a[12]));
+  tcam_ram_64x256 u_ram_s12_b (.clk(pipe_clk), .ce_in(ce_b[12]), .we_in(we_b[12]), .addr_in(addr_b[12]), .wd_in(wd_b[12]), .rd_out(rd_b[12]));
+  tcam_ram_64x256 u_ram_s13_a (.clk(pipe_clk), .ce_in(ce_a[13]), .we_in(we_a[13]), .addr_in(addr_a[13]), .wd_in(wd_a[13]), .rd_out(rd_a[13]));
+  tcam_ram_64x256 u_ram_s13_b (.clk(pipe_clk), .ce_in(ce_b[13]), .we_in(we_b[13]), .addr_in(addr_b[13]), .wd_in(wd_b[13]), .rd_out(rd_b[13]));
+  tcam_ram_64x256 u_ram_s14_a (.clk(pipe_clk), .ce_in(ce_a[14]), .we_in(we_a[14]), .addr_in(addr_a[14]), .wd_in(wd_a[14]), .rd_out(rd_a[14]));
+  tcam_ram_64x256 u_ram_s14_b (.clk(pipe_clk), .ce_in(ce_b[14]), .we_in(we_b[14]), .addr_in(addr_b[14]), .wd_in(wd_b[14]), .rd_out(rd_b[14]));
+  tcam_ram_64x256 u_ram_s15_a (.clk(pipe_clk), .ce_in(ce_a[15]), .we_in(we_a[15]), .addr_in(addr_a[15]), .wd_in(wd_a[15]), .rd_out(rd_a[15]));
+  tcam_ram_64x256 u_ram_s15_b (.clk(pipe_clk), .ce_in(ce_b[15]), .we_in(we_b[15]), .addr_in(addr_b[15]), .wd_in(wd_b[15]), .rd_out(rd_b[15]));
 
   // slot and lookup valids
   reg lookup_p1_q;
@@ -134,23 +184,29 @@ module tcam_part #(
   reg mask_sel_p2_q;
 
   always @(posedge pipe_clk) begin
-    if (!pipe_rst_n) begin
+    if (reset_corner_q) begin
       lookup_p1_q <= 1'b0;
       lookup_p2_q <= 1'b0;
       lookup_p3_q <= 1'b0;
-      mask_write_p1_q <= 2'd0;
-      mask_write_p2_q <= 2'd0;
     end else begin
       lookup_p1_q <= key_valid_q;
       lookup_p2_q <= lookup_p1_q;
       lookup_p3_q <= lookup_p2_q;
-      mask_write_p1_q <= {mask_write && slot_addr_q[6], mask_write && !slot_addr_q[6]};
+    end
+  end
+
+  always @(posedge pipe_clk) begin
+    if (reset_mask_q) begin
+      mask_write_p1_q <= 2'd0;
+      mask_write_p2_q <= 2'd0;
+    end else begin
+      mask_write_p1_q <= mask_write_p0_q;
       mask_write_p2_q <= mask_write_p1_q;
     end
   end
 
   always @(posedge pipe_clk) begin
-    mask_sel_p1_q <= slot_sel_q;
+    mask_sel_p1_q <= mask_sel_p0_q;
     mask_sel_p2_q <= mask_sel_p1_q;
   end
 
@@ -208,22 +264,22 @@ module tcam_part #(
   reg [HALF_B-1:0] mask_b_q;
 
   // The masks have a reset value behind a clock gate, so reset must open the gate.
-  wire mask_a_enable = mask_write_p2_q[0] || !pipe_rst_n;
-  wire mask_b_enable = mask_write_p2_q[1] || !pipe_rst_n;
+  wire mask_a_enable = mask_write_p2_q[0] || reset_mask_q;
+  wire mask_b_enable = mask_write_p2_q[1] || reset_mask_q;
   wire [255:0] mask_data = mask_sel_p2_q ? hold1_q : hold0_q;
 
   tcam_clock_gate u_gate_mask_a (.clk(pipe_clk), .enable(mask_a_enable), .test_enable(test_enable), .gated_clk(mask_a_clk));
   tcam_clock_gate u_gate_mask_b (.clk(pipe_clk), .enable(mask_b_enable), .test_enable(test_enable), .gated_clk(mask_b_clk));
 
   always @(posedge mask_a_clk) begin
-    if (!pipe_rst_n)
+    if (reset_mask_q)
       mask_a_q <= 256'd0;
     else
       mask_a_q <= mask_data;
   end
 
   always @(posedge mask_b_clk) begin
-    if (!pipe_rst_n)
+    if (reset_mask_q)
       mask_b_q <= {HALF_B{1'b0}};
     else
       mask_b_q <= mask_data[HALF_B-1:0];
@@ -245,7 +301,7 @@ module tcam_part #(
   tcam_part_encoder #(.WIDTH(RULES)) u_encoder (.match(match_q), .hit(match_hit), .index(match_index));
 
   always @(posedge pipe_clk) begin
-    if (!pipe_rst_n) begin
+    if (reset_corner_q) begin
       res_valid <= 1'b0;
       res_hit <= 1'b0;
       res_index <= 9'd0;
@@ -256,17 +312,17 @@ module tcam_part #(
     end
   end
 
-  // The holding registers reach wd_in and the masks on two-cycle paths, so a
-  // register must not load at an edge that writes from it or at the edge before.
+  // A slot never holds a key and a write at once. The holding registers reach
+  // the masks on a two-cycle path, so a mask write must not see its register
+  // loaded at the write edge or the edge before.
   always @(posedge pipe_clk) begin
-    if (pipe_rst_n) begin
-      assert (!(key_valid_q && slot_valid_q));
-      assert (!(wr_valid && (wr_target == TARGET_MATCH || (wr_target == TARGET_CLEAR && wr_addr[7:6] == 2'd0)) && hold_load[wr_sel]));
-      assert (!(macro_write && hold_load[slot_sel_q]));
+    if (!reset_corner_q)
+      assert (!(key_valid && wr_valid));
+    if (!reset_mask_q) begin
       assert (!(mask_write_p1_q != 2'd0 && hold_load[mask_sel_p1_q]));
       assert (!(mask_write_p2_q != 2'd0 && hold_load[mask_sel_p2_q]));
     end
-    if (!pipe_rst_n) begin
+    if (reset_mask_q) begin
       assert (mask_a_enable);
       assert (mask_b_enable);
     end
