@@ -10,9 +10,9 @@ module tcam_key_fanout (
   input slot_sel,
   output [3:0] part_valid,
   output [383:0] part_key,
-  output [3:0] part_wr_valid,
-  output [11:0] part_wr_target,
-  output [43:0] part_wr_addr,
+  output [127:0] part_wr_ram,
+  output [23:0] part_wr_row,
+  output [7:0] part_wr_mask,
   output [3:0] part_wr_sel,
   output reg action_valid_q,
   output reg action_clear_q,
@@ -26,10 +26,14 @@ module tcam_key_fanout (
   localparam [2:0] TARGET_CLEAR = 3'd5;
 
   // partition slot decode
-  wire row_write = slot_valid && (slot_target == TARGET_MATCH || slot_target == TARGET_MASK);
-  wire clear_write = slot_valid && slot_target == TARGET_CLEAR;
+  // Only clears of rows below 64 reach the match memories.
+  wire match_write = slot_valid && slot_target == TARGET_MATCH;
+  wire mask_write = slot_valid && slot_target == TARGET_MASK;
+  wire clear_write = slot_valid && slot_target == TARGET_CLEAR && slot_addr[7:6] == 2'd0;
   wire action_write = slot_valid && (slot_target == TARGET_ACTION || slot_target == TARGET_CLEAR);
-  wire [3:0] part_write = ({4{row_write}} & (4'd1 << slot_addr[12:11])) | {4{clear_write}};
+  wire [3:0] part_select = 4'd1 << slot_addr[12:11];
+  wire [3:0] part_match = {4{match_write}} & part_select;
+  wire [3:0] part_mask = {4{mask_write}} & part_select;
 
   // One copy stands next to each partition. Synthesis must keep all four
   // and not merge them into one register with four times the load.
@@ -39,15 +43,16 @@ module tcam_key_fanout (
     .test_enable(test_enable),
     .search_valid(search_valid),
     .search_key(search_key),
-    .slot_valid(part_write[0]),
-    .slot_target(slot_target),
+    .slot_match(part_match[0]),
+    .slot_mask(part_mask[0]),
+    .slot_clear(clear_write),
     .slot_addr(slot_addr[10:0]),
     .slot_sel(slot_sel),
     .valid_q(part_valid[0]),
     .key_q(part_key[95:0]),
-    .wr_valid_q(part_wr_valid[0]),
-    .wr_target_q(part_wr_target[2:0]),
-    .wr_addr_q(part_wr_addr[10:0]),
+    .wr_ram_q(part_wr_ram[31:0]),
+    .wr_row_q(part_wr_row[5:0]),
+    .wr_mask_q(part_wr_mask[1:0]),
     .wr_sel_q(part_wr_sel[0])
   );
 
@@ -57,15 +62,16 @@ module tcam_key_fanout (
     .test_enable(test_enable),
     .search_valid(search_valid),
     .search_key(search_key),
-    .slot_valid(part_write[1]),
-    .slot_target(slot_target),
+    .slot_match(part_match[1]),
+    .slot_mask(part_mask[1]),
+    .slot_clear(clear_write),
     .slot_addr(slot_addr[10:0]),
     .slot_sel(slot_sel),
     .valid_q(part_valid[1]),
     .key_q(part_key[191:96]),
-    .wr_valid_q(part_wr_valid[1]),
-    .wr_target_q(part_wr_target[5:3]),
-    .wr_addr_q(part_wr_addr[21:11]),
+    .wr_ram_q(part_wr_ram[63:32]),
+    .wr_row_q(part_wr_row[11:6]),
+    .wr_mask_q(part_wr_mask[3:2]),
     .wr_sel_q(part_wr_sel[1])
   );
 
@@ -75,15 +81,16 @@ module tcam_key_fanout (
     .test_enable(test_enable),
     .search_valid(search_valid),
     .search_key(search_key),
-    .slot_valid(part_write[2]),
-    .slot_target(slot_target),
+    .slot_match(part_match[2]),
+    .slot_mask(part_mask[2]),
+    .slot_clear(clear_write),
     .slot_addr(slot_addr[10:0]),
     .slot_sel(slot_sel),
     .valid_q(part_valid[2]),
     .key_q(part_key[287:192]),
-    .wr_valid_q(part_wr_valid[2]),
-    .wr_target_q(part_wr_target[8:6]),
-    .wr_addr_q(part_wr_addr[32:22]),
+    .wr_ram_q(part_wr_ram[95:64]),
+    .wr_row_q(part_wr_row[17:12]),
+    .wr_mask_q(part_wr_mask[5:4]),
     .wr_sel_q(part_wr_sel[2])
   );
 
@@ -93,15 +100,16 @@ module tcam_key_fanout (
     .test_enable(test_enable),
     .search_valid(search_valid),
     .search_key(search_key),
-    .slot_valid(part_write[3]),
-    .slot_target(slot_target),
+    .slot_match(part_match[3]),
+    .slot_mask(part_mask[3]),
+    .slot_clear(clear_write),
     .slot_addr(slot_addr[10:0]),
     .slot_sel(slot_sel),
     .valid_q(part_valid[3]),
     .key_q(part_key[383:288]),
-    .wr_valid_q(part_wr_valid[3]),
-    .wr_target_q(part_wr_target[11:9]),
-    .wr_addr_q(part_wr_addr[43:33]),
+    .wr_ram_q(part_wr_ram[127:96]),
+    .wr_row_q(part_wr_row[23:18]),
+    .wr_mask_q(part_wr_mask[7:6]),
     .wr_sel_q(part_wr_sel[3])
   );
 

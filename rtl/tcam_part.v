@@ -9,9 +9,9 @@ module tcam_part #(
   output [3:0] scan_out,
   input key_valid,
   input [95:0] key_data,
-  input wr_valid,
-  input [2:0] wr_target,
-  input [10:0] wr_addr,
+  input [31:0] wr_ram,
+  input [5:0] wr_row,
+  input [1:0] wr_mask,
   input wr_sel,
   input [1:0] hold_load,
   input [255:0] hold_data,
@@ -21,9 +21,6 @@ module tcam_part #(
 );
 
   localparam HALF_B = RULES - 256;
-  localparam [2:0] TARGET_MATCH = 3'd0;
-  localparam [2:0] TARGET_MASK = 3'd1;
-  localparam [2:0] TARGET_CLEAR = 3'd5;
 
   wire test_enable = test_mode | scan_en;
 
@@ -63,15 +60,6 @@ module tcam_part #(
   always @(posedge hold1_clk)
     hold1_q <= hold_data;
 
-  // write slot decode
-  wire match_write = wr_valid && wr_target == TARGET_MATCH;
-  wire clear_write = wr_valid && wr_target == TARGET_CLEAR && wr_addr[7:6] == 2'd0;
-  wire mask_write = wr_valid && wr_target == TARGET_MASK;
-
-  wire [15:0] slice_select = 16'd1 << wr_addr[10:7];
-  wire [15:0] write_a = {16{clear_write}} | {16{match_write && !wr_addr[6]}} & slice_select;
-  wire [15:0] write_b = {16{clear_write}} | {16{match_write && wr_addr[6]}} & slice_select;
-
   // p0 registers at the inner corner
   reg key_valid_q;
   reg [1:0] mask_write_p0_q;
@@ -88,7 +76,7 @@ module tcam_part #(
     if (reset_mask_q)
       mask_write_p0_q <= 2'd0;
     else
-      mask_write_p0_q <= {mask_write && wr_addr[6], mask_write && !wr_addr[6]};
+      mask_write_p0_q <= wr_mask;
   end
 
   always @(posedge pipe_clk)
@@ -104,38 +92,38 @@ module tcam_part #(
   wire [255:0] wd_a [0:15];
   wire [255:0] wd_b [0:15];
 
-  tcam_part_slot u_slot_s0_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[0]), .key_row(key_data[6*0 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[0]), .we(we_a[0]), .addr(addr_a[0]), .write_data(wd_a[0]));
-  tcam_part_slot u_slot_s0_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[0]), .key_row(key_data[6*0 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[0]), .we(we_b[0]), .addr(addr_b[0]), .write_data(wd_b[0]));
-  tcam_part_slot u_slot_s1_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[1]), .key_row(key_data[6*1 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[1]), .we(we_a[1]), .addr(addr_a[1]), .write_data(wd_a[1]));
-  tcam_part_slot u_slot_s1_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[1]), .key_row(key_data[6*1 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[1]), .we(we_b[1]), .addr(addr_b[1]), .write_data(wd_b[1]));
-  tcam_part_slot u_slot_s2_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[2]), .key_row(key_data[6*2 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[2]), .we(we_a[2]), .addr(addr_a[2]), .write_data(wd_a[2]));
-  tcam_part_slot u_slot_s2_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[2]), .key_row(key_data[6*2 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[2]), .we(we_b[2]), .addr(addr_b[2]), .write_data(wd_b[2]));
-  tcam_part_slot u_slot_s3_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[3]), .key_row(key_data[6*3 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[3]), .we(we_a[3]), .addr(addr_a[3]), .write_data(wd_a[3]));
-  tcam_part_slot u_slot_s3_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[3]), .key_row(key_data[6*3 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[3]), .we(we_b[3]), .addr(addr_b[3]), .write_data(wd_b[3]));
-  tcam_part_slot u_slot_s4_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[4]), .key_row(key_data[6*4 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[4]), .we(we_a[4]), .addr(addr_a[4]), .write_data(wd_a[4]));
-  tcam_part_slot u_slot_s4_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[4]), .key_row(key_data[6*4 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[4]), .we(we_b[4]), .addr(addr_b[4]), .write_data(wd_b[4]));
-  tcam_part_slot u_slot_s5_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[5]), .key_row(key_data[6*5 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[5]), .we(we_a[5]), .addr(addr_a[5]), .write_data(wd_a[5]));
-  tcam_part_slot u_slot_s5_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[5]), .key_row(key_data[6*5 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[5]), .we(we_b[5]), .addr(addr_b[5]), .write_data(wd_b[5]));
-  tcam_part_slot u_slot_s6_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[6]), .key_row(key_data[6*6 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[6]), .we(we_a[6]), .addr(addr_a[6]), .write_data(wd_a[6]));
-  tcam_part_slot u_slot_s6_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[6]), .key_row(key_data[6*6 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[6]), .we(we_b[6]), .addr(addr_b[6]), .write_data(wd_b[6]));
-  tcam_part_slot u_slot_s7_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[7]), .key_row(key_data[6*7 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[7]), .we(we_a[7]), .addr(addr_a[7]), .write_data(wd_a[7]));
-  tcam_part_slot u_slot_s7_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[7]), .key_row(key_data[6*7 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[7]), .we(we_b[7]), .addr(addr_b[7]), .write_data(wd_b[7]));
-  tcam_part_slot u_slot_s8_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[8]), .key_row(key_data[6*8 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[8]), .we(we_a[8]), .addr(addr_a[8]), .write_data(wd_a[8]));
-  tcam_part_slot u_slot_s8_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[8]), .key_row(key_data[6*8 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[8]), .we(we_b[8]), .addr(addr_b[8]), .write_data(wd_b[8]));
-  tcam_part_slot u_slot_s9_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[9]), .key_row(key_data[6*9 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[9]), .we(we_a[9]), .addr(addr_a[9]), .write_data(wd_a[9]));
-  tcam_part_slot u_slot_s9_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[9]), .key_row(key_data[6*9 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[9]), .we(we_b[9]), .addr(addr_b[9]), .write_data(wd_b[9]));
-  tcam_part_slot u_slot_s10_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[10]), .key_row(key_data[6*10 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[10]), .we(we_a[10]), .addr(addr_a[10]), .write_data(wd_a[10]));
-  tcam_part_slot u_slot_s10_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[10]), .key_row(key_data[6*10 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[10]), .we(we_b[10]), .addr(addr_b[10]), .write_data(wd_b[10]));
-  tcam_part_slot u_slot_s11_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(write_a[11]), .key_row(key_data[6*11 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[11]), .we(we_a[11]), .addr(addr_a[11]), .write_data(wd_a[11]));
-  tcam_part_slot u_slot_s11_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(write_b[11]), .key_row(key_data[6*11 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[11]), .we(we_b[11]), .addr(addr_b[11]), .write_data(wd_b[11]));
-  tcam_part_slot u_slot_s12_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_a[12]), .key_row(key_data[6*12 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[12]), .we(we_a[12]), .addr(addr_a[12]), .write_data(wd_a[12]));
-  tcam_part_slot u_slot_s12_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_b[12]), .key_row(key_data[6*12 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[12]), .we(we_b[12]), .addr(addr_b[12]), .write_data(wd_b[12]));
-  tcam_part_slot u_slot_s13_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_a[13]), .key_row(key_data[6*13 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[13]), .we(we_a[13]), .addr(addr_a[13]), .write_data(wd_a[13]));
-  tcam_part_slot u_slot_s13_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_b[13]), .key_row(key_data[6*13 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[13]), .we(we_b[13]), .addr(addr_b[13]), .write_data(wd_b[13]));
-  tcam_part_slot u_slot_s14_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_a[14]), .key_row(key_data[6*14 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[14]), .we(we_a[14]), .addr(addr_a[14]), .write_data(wd_a[14]));
-  tcam_part_slot u_slot_s14_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_b[14]), .key_row(key_data[6*14 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[14]), .we(we_b[14]), .addr(addr_b[14]), .write_data(wd_b[14]));
-  tcam_part_slot u_slot_s15_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_a[15]), .key_row(key_data[6*15 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[15]), .we(we_a[15]), .addr(addr_a[15]), .write_data(wd_a[15]));
-  tcam_part_slot u_slot_s15_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(write_b[15]), .key_row(key_data[6*15 +: 6]), .write_row(wr_addr[5:0]), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[15]), .we(we_b[15]), .addr(addr_b[15]), .write_data(wd_b[15]));
+  tcam_part_slot u_slot_s0_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[0]), .key_row(key_data[6*0 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[0]), .we(we_a[0]), .addr(addr_a[0]), .write_data(wd_a[0]));
+  tcam_part_slot u_slot_s0_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[1]), .key_row(key_data[6*0 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[0]), .we(we_b[0]), .addr(addr_b[0]), .write_data(wd_b[0]));
+  tcam_part_slot u_slot_s1_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[2]), .key_row(key_data[6*1 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[1]), .we(we_a[1]), .addr(addr_a[1]), .write_data(wd_a[1]));
+  tcam_part_slot u_slot_s1_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[3]), .key_row(key_data[6*1 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[1]), .we(we_b[1]), .addr(addr_b[1]), .write_data(wd_b[1]));
+  tcam_part_slot u_slot_s2_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[4]), .key_row(key_data[6*2 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[2]), .we(we_a[2]), .addr(addr_a[2]), .write_data(wd_a[2]));
+  tcam_part_slot u_slot_s2_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[5]), .key_row(key_data[6*2 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[2]), .we(we_b[2]), .addr(addr_b[2]), .write_data(wd_b[2]));
+  tcam_part_slot u_slot_s3_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[6]), .key_row(key_data[6*3 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[3]), .we(we_a[3]), .addr(addr_a[3]), .write_data(wd_a[3]));
+  tcam_part_slot u_slot_s3_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[7]), .key_row(key_data[6*3 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[3]), .we(we_b[3]), .addr(addr_b[3]), .write_data(wd_b[3]));
+  tcam_part_slot u_slot_s4_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[8]), .key_row(key_data[6*4 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[4]), .we(we_a[4]), .addr(addr_a[4]), .write_data(wd_a[4]));
+  tcam_part_slot u_slot_s4_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[9]), .key_row(key_data[6*4 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[4]), .we(we_b[4]), .addr(addr_b[4]), .write_data(wd_b[4]));
+  tcam_part_slot u_slot_s5_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[10]), .key_row(key_data[6*5 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[5]), .we(we_a[5]), .addr(addr_a[5]), .write_data(wd_a[5]));
+  tcam_part_slot u_slot_s5_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[11]), .key_row(key_data[6*5 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[5]), .we(we_b[5]), .addr(addr_b[5]), .write_data(wd_b[5]));
+  tcam_part_slot u_slot_s6_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[12]), .key_row(key_data[6*6 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[6]), .we(we_a[6]), .addr(addr_a[6]), .write_data(wd_a[6]));
+  tcam_part_slot u_slot_s6_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[13]), .key_row(key_data[6*6 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[6]), .we(we_b[6]), .addr(addr_b[6]), .write_data(wd_b[6]));
+  tcam_part_slot u_slot_s7_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[14]), .key_row(key_data[6*7 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[7]), .we(we_a[7]), .addr(addr_a[7]), .write_data(wd_a[7]));
+  tcam_part_slot u_slot_s7_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[15]), .key_row(key_data[6*7 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[7]), .we(we_b[7]), .addr(addr_b[7]), .write_data(wd_b[7]));
+  tcam_part_slot u_slot_s8_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[16]), .key_row(key_data[6*8 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[8]), .we(we_a[8]), .addr(addr_a[8]), .write_data(wd_a[8]));
+  tcam_part_slot u_slot_s8_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[17]), .key_row(key_data[6*8 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[8]), .we(we_b[8]), .addr(addr_b[8]), .write_data(wd_b[8]));
+  tcam_part_slot u_slot_s9_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[18]), .key_row(key_data[6*9 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[9]), .we(we_a[9]), .addr(addr_a[9]), .write_data(wd_a[9]));
+  tcam_part_slot u_slot_s9_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[19]), .key_row(key_data[6*9 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[9]), .we(we_b[9]), .addr(addr_b[9]), .write_data(wd_b[9]));
+  tcam_part_slot u_slot_s10_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[20]), .key_row(key_data[6*10 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[10]), .we(we_a[10]), .addr(addr_a[10]), .write_data(wd_a[10]));
+  tcam_part_slot u_slot_s10_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[21]), .key_row(key_data[6*10 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[10]), .we(we_b[10]), .addr(addr_b[10]), .write_data(wd_b[10]));
+  tcam_part_slot u_slot_s11_a (.clk(pipe_clk), .reset(reset_chan1_q), .lookup(key_valid), .write(wr_ram[22]), .key_row(key_data[6*11 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[11]), .we(we_a[11]), .addr(addr_a[11]), .write_data(wd_a[11]));
+  tcam_part_slot u_slot_s11_b (.clk(pipe_clk), .reset(reset_chan2_q), .lookup(key_valid), .write(wr_ram[23]), .key_row(key_data[6*11 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[11]), .we(we_b[11]), .addr(addr_b[11]), .write_data(wd_b[11]));
+  tcam_part_slot u_slot_s12_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(wr_ram[24]), .key_row(key_data[6*12 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[12]), .we(we_a[12]), .addr(addr_a[12]), .write_data(wd_a[12]));
+  tcam_part_slot u_slot_s12_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(wr_ram[25]), .key_row(key_data[6*12 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[12]), .we(we_b[12]), .addr(addr_b[12]), .write_data(wd_b[12]));
+  tcam_part_slot u_slot_s13_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(wr_ram[26]), .key_row(key_data[6*13 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[13]), .we(we_a[13]), .addr(addr_a[13]), .write_data(wd_a[13]));
+  tcam_part_slot u_slot_s13_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(wr_ram[27]), .key_row(key_data[6*13 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[13]), .we(we_b[13]), .addr(addr_b[13]), .write_data(wd_b[13]));
+  tcam_part_slot u_slot_s14_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(wr_ram[28]), .key_row(key_data[6*14 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[14]), .we(we_a[14]), .addr(addr_a[14]), .write_data(wd_a[14]));
+  tcam_part_slot u_slot_s14_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(wr_ram[29]), .key_row(key_data[6*14 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[14]), .we(we_b[14]), .addr(addr_b[14]), .write_data(wd_b[14]));
+  tcam_part_slot u_slot_s15_a (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(wr_ram[30]), .key_row(key_data[6*15 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_a[15]), .we(we_a[15]), .addr(addr_a[15]), .write_data(wd_a[15]));
+  tcam_part_slot u_slot_s15_b (.clk(pipe_clk), .reset(reset_chan3_q), .lookup(key_valid), .write(wr_ram[31]), .key_row(key_data[6*15 +: 6]), .write_row(wr_row), .write_sel(wr_sel), .hold_load(hold_load), .hold0(hold0_q), .hold1(hold1_q), .ce(ce_b[15]), .we(we_b[15]), .addr(addr_b[15]), .write_data(wd_b[15]));
 
   // p1 match memories
   wire [255:0] rd_a [0:15];
@@ -300,16 +288,14 @@ module tcam_part #(
 
   tcam_part_encoder #(.WIDTH(RULES)) u_encoder (.match(match_q), .hit(match_hit), .index(match_index));
 
+  // The reset is folded into the data terms because synthesis otherwise
+  // gates the result registers with it behind the encoder's last level.
+  wire result_hit = !reset_corner_q && lookup_p3_q && match_hit;
+
   always @(posedge pipe_clk) begin
-    if (reset_corner_q) begin
-      res_valid <= 1'b0;
-      res_hit <= 1'b0;
-      res_index <= 9'd0;
-    end else begin
-      res_valid <= lookup_p3_q;
-      res_hit <= lookup_p3_q && match_hit;
-      res_index <= (lookup_p3_q && match_hit) ? match_index : 9'd0;
-    end
+    res_valid <= !reset_corner_q && lookup_p3_q;
+    res_hit <= result_hit;
+    res_index <= result_hit ? match_index : 9'd0;
   end
 
   // A slot never holds a key and a write at once. The holding registers reach
@@ -317,7 +303,7 @@ module tcam_part #(
   // loaded at the write edge or the edge before.
   always @(posedge pipe_clk) begin
     if (!reset_corner_q)
-      assert (!(key_valid && wr_valid));
+      assert (!(key_valid && (wr_ram != 32'd0 || wr_mask != 2'd0)));
     if (!reset_mask_q) begin
       assert (!(mask_write_p1_q != 2'd0 && hold_load[mask_sel_p1_q]));
       assert (!(mask_write_p2_q != 2'd0 && hold_load[mask_sel_p2_q]));

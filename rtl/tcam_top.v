@@ -122,9 +122,9 @@ module tcam_top (
   // k2 fan-out
   wire [3:0] part_key_valid;
   wire [383:0] part_key;
-  wire [3:0] part_wr_valid;
-  wire [11:0] part_wr_target;
-  wire [43:0] part_wr_addr;
+  wire [127:0] part_wr_ram;
+  wire [23:0] part_wr_row;
+  wire [7:0] part_wr_mask;
   wire [3:0] part_wr_sel;
   wire action_valid;
   wire action_clear;
@@ -143,9 +143,9 @@ module tcam_top (
     .slot_sel(slot_sel),
     .part_valid(part_key_valid),
     .part_key(part_key),
-    .part_wr_valid(part_wr_valid),
-    .part_wr_target(part_wr_target),
-    .part_wr_addr(part_wr_addr),
+    .part_wr_ram(part_wr_ram),
+    .part_wr_row(part_wr_row),
+    .part_wr_mask(part_wr_mask),
     .part_wr_sel(part_wr_sel),
     .action_valid_q(action_valid),
     .action_clear_q(action_clear),
@@ -167,9 +167,9 @@ module tcam_top (
     .scan_out(scan_out[11:8]),
     .key_valid(part_key_valid[0]),
     .key_data(part_key[95:0]),
-    .wr_valid(part_wr_valid[0]),
-    .wr_target(part_wr_target[2:0]),
-    .wr_addr(part_wr_addr[10:0]),
+    .wr_ram(part_wr_ram[31:0]),
+    .wr_row(part_wr_row[5:0]),
+    .wr_mask(part_wr_mask[1:0]),
     .wr_sel(part_wr_sel[0]),
     .hold_load(hold_load),
     .hold_data(hold_data),
@@ -187,9 +187,9 @@ module tcam_top (
     .scan_out(scan_out[15:12]),
     .key_valid(part_key_valid[1]),
     .key_data(part_key[191:96]),
-    .wr_valid(part_wr_valid[1]),
-    .wr_target(part_wr_target[5:3]),
-    .wr_addr(part_wr_addr[21:11]),
+    .wr_ram(part_wr_ram[63:32]),
+    .wr_row(part_wr_row[11:6]),
+    .wr_mask(part_wr_mask[3:2]),
     .wr_sel(part_wr_sel[1]),
     .hold_load(hold_load),
     .hold_data(hold_data),
@@ -207,9 +207,9 @@ module tcam_top (
     .scan_out(scan_out[19:16]),
     .key_valid(part_key_valid[2]),
     .key_data(part_key[287:192]),
-    .wr_valid(part_wr_valid[2]),
-    .wr_target(part_wr_target[8:6]),
-    .wr_addr(part_wr_addr[32:22]),
+    .wr_ram(part_wr_ram[95:64]),
+    .wr_row(part_wr_row[17:12]),
+    .wr_mask(part_wr_mask[5:4]),
     .wr_sel(part_wr_sel[2]),
     .hold_load(hold_load),
     .hold_data(hold_data),
@@ -227,9 +227,9 @@ module tcam_top (
     .scan_out(scan_out[23:20]),
     .key_valid(part_key_valid[3]),
     .key_data(part_key[383:288]),
-    .wr_valid(part_wr_valid[3]),
-    .wr_target(part_wr_target[11:9]),
-    .wr_addr(part_wr_addr[43:33]),
+    .wr_ram(part_wr_ram[127:96]),
+    .wr_row(part_wr_row[23:18]),
+    .wr_mask(part_wr_mask[7:6]),
     .wr_sel(part_wr_sel[3]),
     .hold_load(hold_load),
     .hold_data(hold_data),

@@ -352,6 +352,12 @@ foreach cell [concat $input_registers $match_registers $sources $result_register
 foreach cell $channel_registers {
   dict unset members [[$block findInst [get_full_name $cell]] getName]
 }
+# Each memory's own P0 registers stay free, so that they are placed beside it.
+foreach name [dict keys $members] {
+  if {[string match $slot_register_pattern $name]} {
+    dict unset members $name
+  }
+}
 set region [odb::dbRegion_create $block inner_corner]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $corner_box {dbu $value}]

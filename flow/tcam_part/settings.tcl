@@ -20,6 +20,7 @@ set die_margin 2.16
 # 255 and b for the rest.
 set macro_slice_half {u_ram_s(\d+)_([ab])\M}
 set macro_halves {a b}
+set slot_register_pattern {u_slot_s*}
 set macro_rows 6
 set macro_row_gap 2.16
 set macro_halo_x 0.54
@@ -45,7 +46,7 @@ set pin_tracks 4
 set pin_length 0.384
 set pins_south {
   pipe_clk
-  pipe_rst_n key_valid key_data wr_valid wr_target wr_addr wr_sel
+  pipe_rst_n key_valid key_data wr_ram wr_row wr_mask wr_sel
 }
 set pins_east {
   res_valid res_hit res_index
