@@ -320,15 +320,17 @@ be separated by idle cycles (``ring_in_valid`` low), which are ignored.
      - the message is taken and discarded
 
 Address bits not listed are ignored. A table clear writes zero to row ``v`` of
-the 8 action memories (256 words each) and, for ``v`` below 64, to row ``v`` of
-every match table. It changes no valid mask and no boundary. Every write names
+the 8 action memories (256 words each), which zeros the actions of local rules
+``v`` and ``256 + v`` in every partition, and, for ``v`` below 64, to row ``v``
+of every match table. It changes no valid mask and no boundary. Every write names
 the whole state it sets, so repeating a message is harmless.
 
 Ring node
 ~~~~~~~~~
 
-Every flit that the node forwards leaves on ``ring_out`` one ``ring_clk`` cycle
-after it arrived. Each message is either forwarded or taken:
+The node forwards through one register: a flit that ``ring_in`` carries in one
+``ring_clk`` cycle is carried by ``ring_out`` in the next. Each message is either
+forwarded or taken:
 
 - A header with a hop count other than 0 is forwarded with the count
   decremented by one and its other bits unchanged. The rest of the message
