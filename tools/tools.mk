@@ -112,6 +112,27 @@ $(BUILD)/bench/xprop.log: $(BUILD)/bench/inputs.sha256
 	  > $@.run 2> $(@D)/xprop.stderr || { tail -n 20 $@.run $(@D)/xprop.stderr; exit 1; }
 	mv $@.run $@
 
+# scan shift
+# flow/checks.mk writes each level's bench from its traced chains and names
+# its netlists (SCAN_NETLISTS_<level>) and cell models (SCAN_CELL_MODELS).
+# $(call scan_shift_sim,BENCH,NETLISTS,LOG)
+SCAN_SHIFT_WALL_S ?= 1800
+scan_shift_sim = timeout $(SCAN_SHIFT_WALL_S) $(POPPY) sim --timescale 1ns/1ps --threads 1 -nospecify \
+  --top scan_shift_tb $(addprefix -v ,$(SCAN_CELL_MODELS)) $(2) $(1) > $(3) 2>&1
+
+.PHONY: $(LEVELS:%=scan-shift-%)
+$(LEVELS:%=scan-shift-%): scan-shift-%: $(BUILD)/checks/scan_shift/%/pass
+
+# A run passes when the simulator exits 0 within the wall time and the bench's
+# last line is SCAN PASS.
+$(BUILD)/checks/scan_shift/%/pass: $(BUILD)/checks/scan_shift/%/bench.sv $$(SCAN_CELL_MODELS)
+	rm -f $@
+	$(call scan_shift_sim,$<,$(SCAN_NETLISTS_$*),$(@D)/sim.log) \
+	  || { status=$$?; tail -n 20 $(@D)/sim.log; echo "$*: the simulation ended with $$status (124: out of time)"; exit 1; }
+	@grep '^chain' $(@D)/sim.log
+	@tail -n 1 $(@D)/sim.log | grep -qx 'SCAN PASS' || { tail -n 5 $(@D)/sim.log; echo "$*: no SCAN PASS"; exit 1; }
+	touch $@
+
 # equivalence of the last netlist of the flow with the RTL
 # The layout flow sets EQ_NETLIST_<level> to its last netlist. The checker
 # refuses paths through links and inputs in its own folder, so it runs in the
