@@ -10,6 +10,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 
 # continuous integration
 # Function checks of both levels, the partition through global placement with

@@ -1,27 +1,76 @@
 {
   "top": "tcam_top",
-  "files": ["rtl/*.v"],
+  "files": [
+    "rtl/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "pipe_clk", "period_ns": 0.8695, "target_ns": 0.8695},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "pipe_clk",
+      "period_ns": 0.8695,
+      "target_ns": 0.8695
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "pipe_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pipe_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tcam_tb",
-    "files": ["model/tcam_model.sv", "tb/tcam_tb.sv"],
+    "files": [
+      "model/tcam_model.sv",
+      "tb/tcam_tb.sv"
+    ],
     "inc": [],
-    "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=lookup", "+test=clear", "+test=ring", "+test=rebuild",
-                 "+test=write_rate", "+test=pipe_reset", "+test=ring_reset", "+test=reset_crossing"]
+    "plusargs": [
+      "+test=workload",
+      "+test=lookup",
+      "+test=clear",
+      "+test=ring",
+      "+test=rebuild",
+      "+test=write_rate",
+      "+test=pipe_reset",
+      "+test=pipe_reset +seed=3",
+      "+test=ring_reset",
+      "+test=ring_reset +seed=4",
+      "+test=reset_crossing",
+      "+test=reset_crossing +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tcam_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "tcam_part"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "tcam_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tcam_top/settings.tcl", "sdc": ["constraints/tcam_top.func.sdc"]},
-  "goal": {"figure": "bench_lookups_per_mcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tcam_top/settings.tcl",
+    "sdc": [
+      "constraints/tcam_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_mcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

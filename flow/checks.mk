@@ -1,0 +1,100 @@
+CHECKS_DIR := $(BUILD)/checks
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# final views
+# Sign-off writes each level's netlist and parasitics under its own folder.
+# Set these to check other views, such as those of the layout flow.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+FINAL_NETLIST_tcam_part ?= $(SIGNOFF_OUT)/tcam_part/layout/final.v
+FINAL_NETLIST_tcam_top ?= $(SIGNOFF_OUT)/tcam_top/layout/final.v
+FINAL_SPEF_tcam_part ?= $(SIGNOFF_OUT)/tcam_part/parasitics/CORNER.spef
+FINAL_SPEF_tcam_top ?= $(SIGNOFF_OUT)/tcam_top/parasitics/CORNER.spef
+FINAL_DEF_tcam_part ?=
+FINAL_DEF_tcam_top ?=
+
+.PHONY: signoff-own scan-shift scan-shift-bad flat-timing check-targets
+signoff-own: scan-shift scan-shift-bad flat-timing check-targets
+
+# cell models
+# The kit models its RVT cells alone. The LVT and SLVT models are copies with
+# the cells' names changed.
+KIT_CELL_MODELS := $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+  $(KIT_DIR)/verilog/stdcell/empty.v
+SCAN_CELL_MODELS := $(KIT_CELL_MODELS) $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v \
+  $(FLOW_ROOT)/models/fakeram7_64x256.v $(FLOW_ROOT)/models/fakeram_256x64.v
+
+$(CHECKS_DIR)/cells/asap7_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# scan shift
+# Every chain is traced from its scan output back to its scan input, and the
+# bench then shifts a random pattern through all chains at once, with the
+# partitions' netlists linked into the top.
+SCAN_NETLISTS_tcam_part = $(FINAL_NETLIST_tcam_part)
+SCAN_NETLISTS_tcam_top = $(FINAL_NETLIST_tcam_top) $(FINAL_NETLIST_tcam_part)
+SCAN_NETLISTS_scan_case = $(FLOW_ROOT)/tests/cases/scan_shift_bad.v
+SCAN_HOLD := --hold scan_en=1 --hold test_mode=1
+SCAN_OPTIONS_tcam_part := --top tcam_part --chains 4 --clock pipe_clk $(SCAN_HOLD) --hold pipe_rst_n=1
+SCAN_OPTIONS_tcam_top := --top tcam_top --chains 24 --clock pipe_clk --clock ring_clk $(SCAN_HOLD) \
+  --hold pipe_rst_n=1 --hold ring_rst_n=1
+SCAN_OPTIONS_scan_case := --top scan_case --chains 2 --clock clock $(SCAN_HOLD)
+
+scan-shift: $(LEVELS:%=scan-shift-%)
+.PRECIOUS: $(CHECKS_DIR)/scan_shift/%/inputs.sha256 $(CHECKS_DIR)/scan_shift/%/bench.sv
+
+$(CHECKS_DIR)/scan_shift/%/inputs.sha256: FORCE
+	$(call stamp,$(SCAN_NETLISTS_$*) $(FLOW_ROOT)/scripts/scan_shift.py,$(SCAN_OPTIONS_$*))
+
+$(CHECKS_DIR)/scan_shift/%/bench.sv: $(CHECKS_DIR)/scan_shift/%/inputs.sha256
+	$(PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py $(addprefix --netlist ,$(SCAN_NETLISTS_$*)) $(SCAN_OPTIONS_$*) \
+	  --lef-dir $(KIT_DIR)/lef --bench $@.new --chain-list $(@D)/chains.txt > $(@D)/chains.log \
+	  || { cat $(@D)/chains.log; exit 1; }
+	mv $@.new $@
+
+# The bad case holds one flop of chain 1 out of the shift: the simulation must
+# fail chain 1 and pass chain 0.
+scan-shift-bad: $(CHECKS_DIR)/scan_shift/scan_case/bench.sv $(SCAN_CELL_MODELS)
+	@if $(call scan_shift_sim,$<,$(SCAN_NETLISTS_scan_case),$(<D)/sim.log); then \
+	  cat $(<D)/sim.log; echo "the scan shift passed a broken chain"; exit 1; fi
+	@grep '^SCAN FAIL' $(<D)/sim.log
+	@grep -q '^chain 0: .*, 0 wrong$$' $(<D)/sim.log || { cat $(<D)/sim.log; echo "chain 0 should pass"; exit 1; }
+	@grep -q '^chain 1: .*, [1-9][0-9]* wrong$$' $(<D)/sim.log || { cat $(<D)/sim.log; echo "chain 1 should fail"; exit 1; }
+	@echo "the scan shift failed the broken chain, as it must"
+
+# flat timing
+# Each mode and corner is timed in a session of its own, as sign-off does.
+# The script is plain OpenSTA Tcl, so FLAT_TIMER="sta -no_splash -exit" runs
+# it in OpenSTA too.
+FLAT_TIMER ?= $(PNR)
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_WALL_S ?= 3600
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat_timing/$(mode)_$(corner).rpt))
+flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(FINAL_SPEF_tcam_part) $(FINAL_SPEF_tcam_top)))
+
+flat-timing: $(FLAT_REPORTS)
+
+$(CHECKS_DIR)/flat_timing/inputs.sha256: FORCE
+	$(call stamp,$(FINAL_NETLIST_tcam_part) $(FINAL_NETLIST_tcam_top) $(flat_spefs) \
+	  $(wildcard $(FLOW_ROOT)/constraints/tcam_top*.sdc) $(FLOW_ROOT)/scripts/flat_timing.tcl,$(PIPE_PERIOD_PS))
+
+$(CHECKS_DIR)/flat_timing/%.rpt: $(CHECKS_DIR)/flat_timing/inputs.sha256
+	@rm -f $@
+	@mkdir -p $(@D)
+	@echo "flat timing $*"
+	@env MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REPORT=$@.run \
+	  PART_NETLIST=$(FINAL_NETLIST_tcam_part) TOP_NETLIST=$(FINAL_NETLIST_tcam_top) \
+	  PART_SPEF=$(FINAL_SPEF_tcam_part) TOP_SPEF=$(FINAL_SPEF_tcam_top) LIBRARY_DIR=$(KIT_DIR)/lib/NLDM \
+	  timeout $(FLAT_WALL_S) $(FLAT_TIMER) $(FLOW_ROOT)/scripts/flat_timing.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -n 6 $(@D)/$*.log; exit 1; }
+	@grep '^PASS' $@.run
+	@tail -n 1 $@.run | grep -qx 'FLAT PASS' || { tail -n 6 $(@D)/$*.log; exit 1; }
+	@mv $@.run $@
+
+# targets that sign-off does not measure
+check-targets:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) $(FLOW_ROOT)/scripts/check_targets.py --root $(FLOW_ROOT) --lef-dir $(KIT_DIR)/lef \
+	  $(if $(FINAL_DEF_tcam_part),--part-def $(FINAL_DEF_tcam_part)) $(if $(FINAL_DEF_tcam_top),--top-def $(FINAL_DEF_tcam_top)) \
+	  > $(CHECKS_DIR)/targets.log; status=$$?; cat $(CHECKS_DIR)/targets.log; exit $$status

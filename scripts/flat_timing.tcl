@@ -1,0 +1,143 @@
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc result {passed line} {
+    if {!$passed} {
+        incr ::failed
+    }
+    set line "[expr {$passed ? "PASS" : "FAIL"}] $line"
+    puts $line
+    puts $::output $line
+}
+
+set mode [setting MODE func]
+set corner [setting CORNER SS]
+set report [setting REPORT flat_timing_${mode}_${corner}.rpt]
+set partitions {u_part0 u_part1 u_part2 u_part3}
+set signoff_out [setting SIGNOFF_OUT build/signoff]
+set part_netlist [setting PART_NETLIST $signoff_out/tcam_part/layout/final.v]
+set top_netlist [setting TOP_NETLIST $signoff_out/tcam_top/layout/final.v]
+set part_spef [string map [list CORNER $corner] [setting PART_SPEF $signoff_out/tcam_part/parasitics/CORNER.spef]]
+set top_spef [string map [list CORNER $corner] [setting TOP_SPEF $signoff_out/tcam_top/parasitics/CORNER.spef]]
+set sdc constraints/tcam_top.$mode.sdc
+set library_dir [setting LIBRARY_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
+set failed 0
+
+if {[catch {
+    foreach file [list $part_netlist $top_netlist $part_spef $top_spef $sdc] {
+        if {![file readable $file]} {
+            error "no file $file"
+        }
+    }
+    if {$corner ni {SS FF}} {
+        error "corner $corner is neither SS nor FF"
+    }
+
+    # libraries
+    # The kit's cells have timing groups on output ports, which OpenSTA skips.
+    suppress_msg 1212
+    foreach kind {AO INVBUF OA SIMPLE} {
+        foreach vt {LVT RVT SLVT} {
+            read_liberty [lindex [glob $library_dir/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib*] 0]
+        }
+    }
+    # The kit makes the clock gate's arc conditional on its enables, and
+    # OpenSTA then passes no clock edge where case analysis holds SE at 1, as
+    # in shift mode. A copy without the condition keeps those registers timed.
+    foreach vt {LVT RVT SLVT} {
+        set source [lindex [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+        set input [open $source]
+        set text [read $input]
+        close $input
+        set copy $report.[file tail $source]
+        set output [open $copy w]
+        puts -nonewline $output [string map [list {when : "(ENA) + (!ENA * SE)";} {}] $text]
+        close $output
+        read_liberty $copy
+        file delete $copy
+    }
+    read_liberty $library_dir/fakeram7_64x256.lib
+    read_liberty $library_dir/fakeram_256x64.lib
+
+    # netlists
+    read_verilog $part_netlist
+    read_verilog $top_netlist
+    link_design tcam_top
+
+    # parasitics
+    read_spef $top_spef
+    foreach partition $partitions {
+        read_spef -path $partition $part_spef
+    }
+
+    # constraints
+    # Sign-off holds scan_en by case analysis, which SCAN_FREE would lift.
+    unset -nocomplain ::env(SCAN_FREE)
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+
+    # partition exceptions
+    # The partition's constraints give its write data two cycles, with the
+    # hold check one cycle back, and derate its typical-only memories twice.
+    # Only these are repeated here, since its port budgets would replace the
+    # top's.
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+    foreach partition $partitions {
+        set holding [get_cells [list $partition/hold0_q* $partition/hold1_q*]]
+        set written [concat [get_pins $partition/*/wd_in*] [get_cells [list $partition/mask_a_q* $partition/mask_b_q*]]]
+        set_multicycle_path 2 -setup -from $holding -to $written
+        set_multicycle_path 2 -hold -from $holding -to $written
+    }
+
+    # reports
+    set output [open $report w]
+    puts $output "flat timing of tcam_top, mode $mode, corner $corner"
+    puts $output "netlists $top_netlist $part_netlist"
+    puts $output "parasitics $top_spef, $part_spef in each partition"
+    close $output
+    report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
+    report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
+    report_parasitic_annotation -report_unannotated >> $report
+    with_output_to_variable annotation { report_parasitic_annotation }
+    set output [open $report a]
+
+    # checks
+    set open 0
+    foreach partition $partitions {
+        foreach pin [get_pins $partition/*] {
+            if {![llength [get_nets -quiet -of_objects $pin]]} {
+                incr open
+            }
+        }
+    }
+    result [expr {$open == 0}] "links: $open pins of the partitions without a net"
+    set unannotated [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : "unknown"}]
+    result [expr {$unannotated eq "0"}] "parasitics: $unannotated drivers without parasitics"
+    set registers [llength [all_registers -edge_triggered]]
+    set clocked [llength [all_registers -edge_triggered -clock [all_clocks]]]
+    result [expr {$clocked == $registers}] "clocks: $clocked of $registers registers clocked"
+    foreach {check side} {setup max hold min} {
+        set slack [worst_slack -$side]
+        if {$slack eq "" || abs($slack) >= 1e29} {
+            result 0 "$check: no path timed"
+        } else {
+            set below [sta::endpoint_violation_count $side]
+            result [expr {$slack >= 0}] [format "%s: worst slack %.1f ps, %d endpoints below zero" $check $slack $below]
+        }
+    }
+} message]} {
+    puts "FLAT FAIL: $message"
+    exit 1
+}
+
+set verdict [expr {$failed ? "FLAT FAIL" : "FLAT PASS"}]
+puts $output $verdict
+close $output
+puts "$verdict: $mode $corner, report $report"
+exit [expr {$failed ? 1 : 0}]
