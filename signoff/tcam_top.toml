@@ -15,6 +15,25 @@ sdc = ["constraints/tcam_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tcam_top.shift.sdc"]
 
+# The specification gives port budgets for the functional ports only. The test
+# ports take a fifth of their clock's period, and in shift mode every port
+# keeps at least the smallest functional budget.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0, 0.335]
+output_ns = [0, 0.335]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "tcam_part"
 lef = "build/tcam_part/final/tcam_part.lef"
