@@ -1,0 +1,1294 @@
+`timescale 1ns/1ps
+
+module tcam_tb;
+  import tcam_model_pkg::*;
+
+  logic pipe_clk = 1'b0;
+  logic pipe_rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic key_valid = 1'b0;
+  logic [103:0] key_data = '0;
+  logic res_valid;
+  logic res_hit;
+  logic [10:0] res_index;
+  logic [63:0] res_action;
+  logic [519:0] hdr_in = '0;
+  logic [519:0] hdr_out;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_sop = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic ring_out_sop;
+  logic [15:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+
+  tcam_top dut (
+    .pipe_clk       (pipe_clk),
+    .pipe_rst_n     (pipe_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .key_valid      (key_valid),
+    .key_data       (key_data),
+    .res_valid      (res_valid),
+    .res_hit        (res_hit),
+    .res_index      (res_index),
+    .res_action     (res_action),
+    .hdr_in         (hdr_in),
+    .hdr_out        (hdr_out),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sop    (ring_in_sop),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sop   (ring_out_sop),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real pipe_period_ns = 0.8695;
+  real pipe_first_edge_ns = 0.0;
+  real ring_first_edge_ns = 0.0;
+  real write_spacing_ns = 0.0;
+  tcam_model model = null;
+
+  // clocks from absolute times, so that the edge times are known to the tests
+  task automatic run_pipe_clock();
+    real next_ns = pipe_first_edge_ns;
+    forever begin
+      #(next_ns - $realtime);
+      pipe_clk = 1'b1;
+      #(next_ns + pipe_period_ns / 2.0 - $realtime);
+      pipe_clk = 1'b0;
+      next_ns += pipe_period_ns;
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    real next_ns = ring_first_edge_ns;
+    forever begin
+      #(next_ns - $realtime);
+      ring_clk = 1'b1;
+      #(next_ns + RING_PERIOD_NS / 2.0 - $realtime);
+      ring_clk = 1'b0;
+      next_ns += RING_PERIOD_NS;
+    end
+  endtask
+
+  function automatic real ring_edge_time(int index);
+    return ring_first_edge_ns + (index - 1) * RING_PERIOD_NS;
+  endfunction
+
+  function automatic bit near_edge(real t);
+    real phase;
+    phase = (t - pipe_first_edge_ns) / pipe_period_ns;
+    phase = (phase - $floor(phase)) * pipe_period_ns;
+    if (phase < 0.03 || phase > pipe_period_ns - 0.03)
+      return 1'b1;
+    phase = (t - ring_first_edge_ns) / RING_PERIOD_NS;
+    phase = (phase - $floor(phase)) * RING_PERIOD_NS;
+    return phase < 0.03 || phase > RING_PERIOD_NS - 0.03;
+  endfunction
+
+  int pipe_edge = 0;
+  int ring_edge = 0;
+  int key_edges [$];
+
+  // errors
+  int errors = 0;
+  int printed = 0;
+  int print_limit = 40;
+  bit pipe_checking = 1'b0;
+  bit ring_checking = 1'b0;
+
+  function automatic void report(string text);
+    errors++;
+    if (printed < print_limit) begin
+      printed++;
+      $display("MISMATCH at %0.3f ns, pipe edge %0d, ring edge %0d: %s", $realtime, pipe_edge, ring_edge, text);
+    end
+  endfunction
+
+  // resets
+  int pipe_resets = 0;
+  int ring_resets = 0;
+
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  task automatic avoid_edges();
+    while (near_edge($realtime))
+      #0.011;
+  endtask
+
+  function automatic void set_pipe_reset(bit level);
+    if (pipe_rst_n == level)
+      return;
+    pipe_rst_n = level;
+    if ($test$plusargs("trace"))
+      $display("trace pipe_rst_n %0d at %0.3f ns after pipe edge %0d", level, $realtime, pipe_edge);
+    if (model == null)
+      return;
+    if (!level)
+      pipe_resets++;
+    model.set_pipe_port(level, $realtime);
+  endfunction
+
+  function automatic void set_ring_reset(bit level);
+    if (ring_rst_n == level)
+      return;
+    ring_rst_n = level;
+    if ($test$plusargs("trace"))
+      $display("trace ring_rst_n %0d at %0.3f ns after ring edge %0d", level, $realtime, ring_edge);
+    if (model == null)
+      return;
+    if (!level)
+      ring_resets++;
+    model.set_ring_port(level);
+  endfunction
+
+  task automatic pipe_reset_pulse(real length_ns);
+    avoid_edges();
+    set_pipe_reset(1'b0);
+    #(length_ns);
+    avoid_edges();
+    set_pipe_reset(1'b1);
+  endtask
+
+  task automatic ring_reset_pulse(real length_ns);
+    avoid_edges();
+    set_ring_reset(1'b0);
+    #(length_ns);
+    avoid_edges();
+    set_ring_reset(1'b1);
+  endtask
+
+  task automatic both_reset_pulse(real length_ns);
+    avoid_edges();
+    set_pipe_reset(1'b0);
+    set_ring_reset(1'b0);
+    #(length_ns);
+    avoid_edges();
+    set_pipe_reset(1'b1);
+    set_ring_reset(1'b1);
+  endtask
+
+  // key traffic
+  localparam int KEYS_NONE = 0;
+  localparam int KEYS_ALL = 1;
+  localparam int KEYS_PERIODIC = 2;
+  localparam int KEYS_ALTERNATING = 3;
+  localparam int KEYS_RANDOM = 4;
+  localparam int SOURCE_RANDOM = 0;
+  localparam int SOURCE_UNIVERSE = 1;
+  localparam int SOURCE_MIXED = 2;
+
+  int key_mode = KEYS_NONE;
+  int key_period = 128;
+  int key_percent = 50;
+  int key_source = SOURCE_RANDOM;
+  int slot_counter = 0;
+  int gap_left = 0;
+  bit gap_short = 1'b0;
+  int slice_values [16][$];
+  int dst_ports [$];
+  int src_ports [$];
+  int latency_min = 1000;
+  int latency_max = -1;
+  int valid_results = 0;
+  int window_low = 0;
+  int window_high = 0;
+  int window_results = 0;
+
+  function automatic void set_keys(int mode, int period = 128, int percent = 50);
+    key_mode = mode;
+    key_period = period;
+    key_percent = percent;
+    slot_counter = 0;
+    gap_left = 0;
+    gap_short = 1'b0;
+  endfunction
+
+  function automatic bit plan_key();
+    bit valid;
+    case (key_mode)
+      KEYS_ALL: valid = 1'b1;
+      KEYS_PERIODIC: begin
+        valid = slot_counter != 0;
+        slot_counter = (slot_counter + 1) % key_period;
+      end
+      KEYS_ALTERNATING: begin
+        // empty slots with gaps of 8 and 128 cycles in turn
+        valid = gap_left != 0;
+        if (gap_left == 0) begin
+          gap_short = !gap_short;
+          gap_left = gap_short ? 7 : 127;
+        end else
+          gap_left--;
+      end
+      KEYS_RANDOM: valid = $urandom_range(99) < key_percent;
+      default: valid = 1'b0;
+    endcase
+    return valid;
+  endfunction
+
+  function automatic bit [103:0] random_key();
+    return {$urandom, $urandom, $urandom, 8'($urandom)};
+  endfunction
+
+  function automatic bit [103:0] universe_key();
+    bit [95:0] search;
+    bit [103:0] key;
+    search = random_key()[95:0];
+    for (int s = 4; s < 16; s++)
+      search[6 * s +: 6] = 6'(slice_values[s][$urandom_range(slice_values[s].size() - 1)]);
+    key = '0;
+    key[103:32] = search[95:24];
+    key[31:16] = 16'(src_ports[$urandom_range(src_ports.size() - 1)]);
+    key[15:0] = 16'(dst_ports[$urandom_range(dst_ports.size() - 1)]);
+    return key;
+  endfunction
+
+  function automatic bit [519:0] random_header();
+    bit [519:0] value;
+    for (int i = 0; i < 17; i++)
+      value[32 * i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  // ring sender
+  class ring_message;
+    bit [15:0] flits [$];
+    bit sop [$];
+    int idle [$];
+    bit write_here;
+    int start_edge;
+
+    function new();
+      write_here = 1'b0;
+      start_edge = 0;
+    endfunction
+  endclass
+
+  ring_message ring_queue [$];
+  ring_message ring_current = null;
+  int ring_flit = 0;
+  int ring_idle = 0;
+  real last_write_done_ns = -1.0e9;
+
+  function automatic bit [15:0] unused_address_bits(int target);
+    case (target)
+      0: return 16'he000;
+      1: return 16'he7bf;
+      2: return 16'hfe00;
+      3: return 16'hfffc;
+      4: return 16'hfffe;
+      5: return 16'hff00;
+      default: return 16'hffff;
+    endcase
+  endfunction
+
+  function automatic ring_message make_message(int hops, int target, bit [15:0] address, row_t row);
+    ring_message m = new;
+    m.flits.push_back(header_flit(hops, target) | 16'(($urandom & 32'h1ff)));
+    m.flits.push_back((address & ~unused_address_bits(target)) | (16'($urandom) & unused_address_bits(target)));
+    for (int k = 0; k < 16; k++)
+      m.flits.push_back(row[16 * k +: 16]);
+    foreach (m.flits[k]) begin
+      m.sop.push_back(k == 0);
+      m.idle.push_back(0);
+    end
+    m.write_here = hops == 0 && target <= 5;
+    m.start_edge = 0;
+    return m;
+  endfunction
+
+  function automatic int message_cycles(ring_message m);
+    int cycles = m.flits.size();
+    foreach (m.idle[k])
+      cycles += m.idle[k];
+    return cycles;
+  endfunction
+
+  function automatic void drive_ring();
+    bit valid = 1'b0;
+    bit sop = 1'($urandom);
+    bit [15:0] data = 16'($urandom);
+    ring_message next;
+    real done_ns;
+    if (ring_current == null && ring_queue.size() > 0) begin
+      next = ring_queue[0];
+      done_ns = $realtime + RING_PERIOD_NS * message_cycles(next);
+      // at most one write to this block in any 128 pipe cycles
+      if (ring_edge >= next.start_edge && (!next.write_here || done_ns >= last_write_done_ns + write_spacing_ns)) begin
+        ring_current = ring_queue.pop_front();
+        ring_flit = 0;
+        ring_idle = ring_current.idle[0];
+        if (ring_current.write_here)
+          last_write_done_ns = done_ns;
+      end
+    end
+    if (ring_current != null) begin
+      if (ring_idle > 0)
+        ring_idle--;
+      else begin
+        valid = 1'b1;
+        sop = ring_current.sop[ring_flit];
+        data = ring_current.flits[ring_flit];
+        ring_flit++;
+        if (ring_flit == ring_current.flits.size())
+          ring_current = null;
+        else
+          ring_idle = ring_current.idle[ring_flit];
+      end
+    end
+    ring_in_valid <= valid;
+    ring_in_sop <= sop;
+    ring_in_data <= data;
+  endfunction
+
+  function automatic bit ring_busy();
+    return ring_queue.size() > 0 || ring_current != null;
+  endfunction
+
+  // pipe domain: model step, then the next inputs
+  bit [519:0] hdr_sampled [8];
+  int hdr_checks = 0;
+  int hdr_delay_votes [5] = '{default: 0};
+
+  always @(posedge pipe_clk) begin
+    bit valid;
+    pipe_edge++;
+    if (model != null) begin
+      model.pipe_edge(pipe_edge, $realtime, key_valid, key_data);
+      if (!model.accepting())
+        key_edges.delete();
+      else if (key_valid)
+        key_edges.push_back(pipe_edge);
+    end
+    hdr_sampled[pipe_edge % 8] = hdr_in;
+    if (model != null)
+      if ($test$plusargs("trace") && model.hypotheses() > 8)
+        $display("trace pipe edge %0d: %0d hypotheses, %0d writes pending", pipe_edge, model.hypotheses(), model.pending.size());
+    valid = plan_key();
+    key_valid <= valid;
+    key_data <= (valid && (key_source == SOURCE_UNIVERSE || (key_source == SOURCE_MIXED && $urandom_range(1))))
+                ? universe_key() : random_key();
+    hdr_in <= random_header();
+  end
+
+  // outputs launched at the last rising edge
+  always @(negedge pipe_clk) begin
+    result_t actual;
+    string text;
+    if (pipe_checking && model != null) begin
+      if ($isunknown({res_valid, res_hit, res_index, res_action}))
+        report($sformatf("result outputs unknown: valid %b hit %b index %h", res_valid, res_hit, res_index));
+      actual = '{valid: res_valid, hit: res_hit, index: res_index, action: res_action};
+      if (!model.check_result(actual, text))
+        report(text);
+      if (res_valid === 1'b1 && pipe_edge >= window_low && pipe_edge < window_high)
+        window_results++;
+      if (res_valid === 1'b1 && key_edges.size() > 0) begin
+        valid_results++;
+        if (pipe_edge - key_edges[0] < latency_min)
+          latency_min = pipe_edge - key_edges[0];
+        if (pipe_edge - key_edges[0] > latency_max)
+          latency_max = pipe_edge - key_edges[0];
+        void'(key_edges.pop_front());
+      end
+      while (key_edges.size() > 0 && key_edges[0] < pipe_edge - 2 * LATENCY)
+        void'(key_edges.pop_front());
+    end
+    if (pipe_edge > 2) begin
+      hdr_checks++;
+      for (int d = 1; d < 5; d++)
+        if (hdr_out === hdr_sampled[(pipe_edge + 1 - d) % 8])
+          hdr_delay_votes[d]++;
+      if (hdr_out !== hdr_sampled[(pipe_edge - 1) % 8])
+        report("hdr_out differs from hdr_in sampled two edges earlier");
+    end
+  end
+
+  // ring domain
+  always @(posedge ring_clk) begin
+    ring_edge++;
+    if (model != null)
+      model.ring_edge($realtime, ring_in_valid, ring_in_sop, ring_in_data);
+    drive_ring();
+  end
+
+  always @(negedge ring_clk) begin
+    string text;
+    if (ring_checking && model != null) begin
+      if ($isunknown({ring_out_valid, ring_out_sop, ring_out_data}))
+        report("ring outputs unknown");
+      if (!model.check_ring(ring_out_valid, ring_out_sop, ring_out_data, text))
+        report(text);
+    end
+  end
+
+  // waiting
+
+  task automatic pipe_cycles(int count);
+    repeat (count) @(posedge pipe_clk);
+  endtask
+
+  task automatic wait_ring_idle();
+    while (ring_busy())
+      @(posedge ring_clk);
+  endtask
+
+  // until every write sent so far has been taken or dropped in every hypothesis
+  task automatic wait_quiet(int limit = 4000);
+    int cycles = 0;
+    wait_ring_idle();
+    pipe_cycles(30);
+    while (!model.quiet() && cycles < limit) begin
+      @(posedge pipe_clk);
+      cycles++;
+    end
+    if (!model.quiet())
+      report($sformatf("writes not settled after %0d cycles (%0d pending, %0d hypotheses)",
+                       limit, model.pending.size(), model.hypotheses()));
+    pipe_cycles(16);
+  endtask
+
+  // the last message sent has left the queue, so its end time is known
+  task automatic wait_write_started();
+    while (ring_queue.size() > 0)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  // messages
+
+  task automatic send(ring_message m);
+    ring_queue.push_back(m);
+  endtask
+
+  task automatic write_row(int p, int s, int h, int v, row_t row);
+    send(make_message(0, 0, match_address(p, s, h, v), row));
+  endtask
+
+  task automatic write_mask(int p, int h, row_t row);
+    send(make_message(0, 1, mask_address(p, h), row));
+  endtask
+
+  task automatic write_action(int r, row_t row);
+    send(make_message(0, 2, 16'(r), row));
+  endtask
+
+  task automatic write_bounds(int bank, int port, bit [15:0] layer0 [6], bit [15:0] layer1 [6]);
+    row_t row = boundary_row(layer0, layer1);
+    row[255:192] = {$urandom, $urandom};
+    send(make_message(0, 3, 16'(bank * 2 + port), row));
+  endtask
+
+  task automatic commit(int bank);
+    send(make_message(0, 4, 16'(bank), {8{$urandom}}));
+  endtask
+
+  task automatic clear_row(int v);
+    send(make_message(0, 5, 16'(v), {8{$urandom}}));
+  endtask
+
+  function automatic row_t random_row(int percent);
+    row_t row = '0;
+    for (int b = 0; b < 256; b++)
+      row[b] = $urandom_range(99) < percent;
+    return row;
+  endfunction
+
+  function automatic row_t random_data();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic bit [5:0] code_of(int port, bit [15:0] bounds [6], int bank);
+    bit [5:0] code;
+    for (int i = 0; i < 6; i++)
+      code[i] = port >= bounds[i];
+    return bank ? code ^ 6'b101010 : code;
+  endfunction
+
+  // rule sets
+
+  // values of slices 0 to 3 that the current port lists can produce
+  int code_values [4][$];
+
+  function automatic void single_universe();
+    for (int s = 0; s < 16; s++)
+      slice_values[s] = {int'($urandom_range(63))};
+    dst_ports = {int'($urandom_range(65535))};
+    src_ports = {int'($urandom_range(65535))};
+    for (int s = 0; s < 4; s++)
+      code_values[s] = {63};
+  endfunction
+
+  function automatic void values_of(int s, ref int values [$]);
+    values = s < 4 ? code_values[s] : slice_values[s];
+  endfunction
+
+  // every row a key of the universe reads in (p, h), dense or sparse by slice
+  task automatic program_rows(int p, int h, int dense, int sparse, int sparse_slices [$]);
+    int percent;
+    int values [$];
+    for (int s = 0; s < 16; s++) begin
+      percent = dense;
+      foreach (sparse_slices[i])
+        if (sparse_slices[i] == s)
+          percent = sparse;
+      values_of(s, values);
+      foreach (values[i])
+        write_row(p, s, h, values[i], random_row(percent));
+    end
+  endtask
+
+  // Eight rules in (p, h), told apart by the value of slice 4: a key whose
+  // slice 4 holds selector[j] matches rule rule_of[j] only.
+  int selector [8] = '{1, 6, 17, 33, 40, 47, 58, 63};
+  int rule_of [8] = '{0, 5, 63, 64, 127, 128, 200, 255};
+  row_t eight_mask = '0;
+
+  function automatic row_t eight_row(int s, int v);
+    row_t row = '1;
+    if (s == 4) begin
+      row = random_row(50) & ~eight_mask;
+      foreach (selector[j])
+        if (selector[j] == v)
+          row[rule_of[j]] = 1'b1;
+    end
+    return row;
+  endfunction
+
+  task automatic program_eight(int p, int h);
+    int values [$];
+    slice_values[4] = {};
+    foreach (selector[j])
+      slice_values[4].push_back(selector[j]);
+    eight_mask = '0;
+    foreach (rule_of[j])
+      eight_mask[rule_of[j]] = 1'b1;
+    for (int s = 0; s < 16; s++) begin
+      values_of(s, values);
+      foreach (values[i])
+        write_row(p, s, h, values[i], eight_row(s, values[i]));
+    end
+    foreach (rule_of[j])
+      write_action(256 * h + rule_of[j], random_data());
+    write_mask(p, h, eight_mask);
+  endtask
+
+  // the rows and actions of the eight rules that a clear of row v zeroed
+  task automatic restore_eight(int p, int h, int v);
+    int values [$];
+    for (int s = 0; s < 16 && v < 64; s++) begin
+      values_of(s, values);
+      foreach (values[i])
+        if (values[i] == v)
+          write_row(p, s, h, v, eight_row(s, v));
+    end
+    foreach (rule_of[j])
+      if (rule_of[j] == v)
+        write_action(256 * h + v, random_data());
+  endtask
+
+  // start-up: both resets held together, released apart
+
+  task automatic start_up();
+    #(40.0 + $urandom_range(4000) / 1000.0);
+    pipe_checking = 1'b1;
+    ring_checking = 1'b1;
+    avoid_edges();
+    set_pipe_reset(1'b1);
+    #($urandom_range(8000) / 1000.0);
+    avoid_edges();
+    set_ring_reset(1'b1);
+    pipe_cycles(8);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    start_up();
+
+    // clear the memories under traffic
+    key_source = SOURCE_RANDOM;
+    set_keys(KEYS_PERIODIC, 128);
+    for (int v = 0; v < 256; v++)
+      clear_row(v);
+    wait_ring_idle();
+
+    // rules in every partition
+    single_universe();
+    slice_values[4] = {3, 9, 27, 45};
+    slice_values[9] = {0, 21, 42};
+    dst_ports = {80, 443, 8080, 53};
+    src_ports = {1024, 50000};
+    for (int p = 0; p < 4; p++)
+      program_rows(p, p % 2, 95, 40, {4, 9});
+    for (int r = 0; r < 8; r++)
+      write_action(r * 37 % 256 + 256 * (r % 2), random_data());
+    for (int p = 0; p < 4; p++) begin
+      row_t mask = '0;
+      for (int r = 0; r < 8; r++)
+        if (r % 2 == p % 2)
+          mask[r * 37 % 256] = 1'b1;
+      write_mask(p, p % 2, mask);
+    end
+    wait_ring_idle();
+
+    // measured window, keys from the rules and from the whole key space
+    key_source = SOURCE_MIXED;
+    window_low = pipe_edge + 1;
+    window_high = window_low + 128 * 96;
+    for (int round = 0; round < 12; round++) begin
+      for (int r = 0; r < 8; r++)
+        if ((r + round) % 3 == 0)
+          write_action(r * 37 % 256 + 256 * (r % 2), random_data());
+      for (int p = 0; p < 4; p++)
+        write_row(p, 4, p % 2, slice_values[4][round % 4], random_row(40));
+      wait_ring_idle();
+    end
+    while (pipe_edge < window_high)
+      @(posedge pipe_clk);
+    $display("FIGURE lookups_per_mcycle %0d", longint'(window_results) * 1000000 / (window_high - window_low));
+    wait_quiet();
+  endtask
+
+  task automatic test_lookup();
+    bit [15:0] dst_layer0 [6] = '{100, 200, 300, 400, 500, 600};
+    bit [15:0] zero [6] = '{0, 0, 0, 0, 0, 0};
+    row_t mask;
+    start_up();
+    key_source = SOURCE_RANDOM;
+    set_keys(KEYS_RANDOM, 128, 40);
+
+    // ranges on the destination port, the rest single values
+    single_universe();
+    dst_ports = {50, 99, 100, 150, 350, 599, 600, 65535};
+    src_ports = {int'($urandom_range(65535))};
+    code_values[0] = {};
+    for (int c = 0; c < 64; c++)
+      foreach (dst_ports[i])
+        if (code_of(dst_ports[i], dst_layer0, 0) == c && (code_values[0].size() == 0 || code_values[0][$] != c))
+          code_values[0].push_back(c);
+    slice_values[4] = {6, 17, 1};
+    slice_values[5] = {0, 20};
+    write_bounds(0, 0, dst_layer0, zero);
+    for (int p = 0; p < 4; p++)
+      for (int h = 0; h < 2; h++)
+        program_rows(p, h, 97, 60, {0, 4, 5});
+    for (int r = 0; r < 8; r++) begin
+      write_action(rule_of[r], random_data());
+      write_action(256 + rule_of[r], random_data());
+    end
+    wait_quiet();
+
+    // random masks over those rules, several rounds
+    key_source = SOURCE_UNIVERSE;
+    for (int round = 0; round < 4; round++) begin
+      set_keys(KEYS_PERIODIC, 128);
+      for (int p = 0; p < 4; p++)
+        for (int h = 0; h < 2; h++) begin
+          mask = '0;
+          foreach (rule_of[r])
+            mask[rule_of[r]] = $urandom_range(99) < 30 + 20 * round;
+          if (round == 0 && p == 0)
+            mask = '0;
+          write_mask(p, h, mask);
+        end
+      wait_quiet();
+      set_keys(KEYS_ALL);
+      pipe_cycles(300);
+      set_keys(KEYS_RANDOM, 128, 60);
+      pipe_cycles(300);
+    end
+  endtask
+
+  task automatic test_clear();
+    int key_rows [16];
+    start_up();
+    key_source = SOURCE_RANDOM;
+    set_keys(KEYS_RANDOM, 128, 50);
+    for (int v = 0; v < 256; v++)
+      clear_row(v);
+    wait_quiet();
+
+    // rules whose actions were never written, and one that was
+    single_universe();
+    for (int s = 0; s < 16; s++)
+      key_rows[s] = slice_values[s][0];
+    for (int s = 0; s < 16; s++) begin
+      row_t row = '0;
+      row[100] = 1'b1;
+      write_row(1, s, 0, s < 4 ? 63 : key_rows[s], row);
+      row = '0;
+      row[300 - 256] = 1'b1;
+      write_row(2, s, 1, s < 4 ? 63 : key_rows[s], row);
+    end
+    write_mask(2, 1, row_t'(1) << (300 - 256));
+    wait_quiet();
+    key_source = SOURCE_UNIVERSE;
+    set_keys(KEYS_PERIODIC, 16);
+    pipe_cycles(200);
+    write_mask(1, 0, row_t'(1) << 100);
+    wait_quiet();
+    pipe_cycles(200);
+    write_action(100, random_data());
+    wait_quiet();
+    pipe_cycles(200);
+
+    // a clear of a row above 63 changes actions only, one below 63 the match rows too
+    set_keys(KEYS_PERIODIC, 64);
+    clear_row(100);
+    wait_quiet();
+    pipe_cycles(200);
+    clear_row(key_rows[7]);
+    wait_quiet();
+    pipe_cycles(200);
+  endtask
+
+  task automatic test_ring();
+    ring_message m;
+    ring_message cut;
+    start_up();
+    single_universe();
+    key_source = SOURCE_UNIVERSE;
+    set_keys(KEYS_PERIODIC, 16);
+    program_eight(0, 0);
+    wait_quiet();
+
+    // hop counts 1 to 15 pass with the count decremented, 0 is taken
+    for (int hops = 1; hops < 16; hops++) begin
+      send(make_message(hops, $urandom_range(7), 16'(rule_of[hops % 8]), random_data()));
+      if (hops % 4 == 0)
+        write_action(rule_of[hops % 8], random_data());
+    end
+    wait_quiet();
+    pipe_cycles(100);
+
+    // a taken message cut by a header, then a forwarded one after a cut
+    m = make_message(0, 2, 16'(rule_of[1]), random_data());
+    cut = new;
+    for (int k = 0; k < 10; k++) begin
+      cut.flits.push_back(m.flits[k]);
+      cut.sop.push_back(k == 0);
+      cut.idle.push_back(k == 5 ? 2 : 0);
+    end
+    cut.write_here = 1'b0;
+    send(cut);
+    send(make_message(3, 2, 16'(rule_of[1]), random_data()));
+    send(cut);
+    write_action(rule_of[2], random_data());
+    wait_quiet();
+    pipe_cycles(100);
+
+    // headless flits and idle cycles inside a message
+    m = make_message(0, 2, 16'(rule_of[3]), random_data());
+    m.sop[0] = 1'b0;
+    m.write_here = 1'b0;
+    send(m);
+    m = make_message(0, 2, 16'(rule_of[3]), random_data());
+    for (int k = 1; k < 18; k += 3)
+      m.idle[k] = 1 + k % 3;
+    send(m);
+    wait_quiet();
+    pipe_cycles(100);
+
+    // flits after the eighteenth are dropped
+    m = make_message(0, 2, 16'(rule_of[4]), random_data());
+    for (int k = 0; k < 4; k++) begin
+      m.flits.push_back(16'($urandom));
+      m.sop.push_back(1'b0);
+      m.idle.push_back(0);
+    end
+    send(m);
+    send(make_message(1, 0, 16'($urandom), random_data()));
+    wait_quiet();
+
+    // targets 6 and 7 are taken and dropped
+    m = make_message(0, 6, 16'(rule_of[5]), random_data());
+    send(m);
+    m = make_message(0, 7, 16'(rule_of[5]), random_data());
+    send(m);
+    wait_quiet();
+    pipe_cycles(100);
+
+    // five writes with no empty slot: the fifth finds two held on the ring side
+    set_keys(KEYS_ALL);
+    for (int j = 0; j < 5; j++)
+      write_action(rule_of[j], random_data());
+    wait_ring_idle();
+    pipe_cycles(40);
+    for (int round = 0; round < 8; round++) begin
+      set_keys(KEYS_NONE);
+      pipe_cycles(2);
+      set_keys(KEYS_ALL);
+      pipe_cycles(40);
+    end
+    set_keys(KEYS_PERIODIC, 16);
+    wait_quiet();
+    pipe_cycles(200);
+    if (model.writes_discarded + model.writes_dropped == 0)
+      report("the fifth queued write found room, so the overflow case was not reached");
+  endtask
+
+  // ports from lo to hi - 1 give the code of bank and bounds
+  function automatic void interval_of(int code, bit [15:0] bounds [6], int bank, output int lo, output int hi);
+    int ones = 0;
+    code = bank ? code ^ 6'b101010 : code;
+    for (int i = 0; i < 6; i++)
+      ones += code[i];
+    lo = ones == 0 ? 0 : bounds[ones - 1];
+    hi = ones == 6 ? 65536 : bounds[ones];
+  endfunction
+
+  // a rule holds a code when it covers every port of the code's interval
+  function automatic row_t range_row(int code, bit [15:0] bounds [6], int bank,
+                                     int rules [5], int from [5], int upto [5], bit new_rules);
+    row_t row = '0;
+    int lo;
+    int hi;
+    interval_of(code, bounds, bank, lo, hi);
+    foreach (rules[i])
+      row[rules[i]] = lo < hi && from[i] <= lo && hi - 1 <= upto[i];
+    // the port-53 rule exists with the new boundaries only
+    if (!new_rules)
+      row[rules[3]] = 1'b0;
+    return row;
+  endfunction
+
+  task automatic test_rebuild();
+    bit [15:0] old_bounds [6] = '{22, 80, 443, 1024, 8080, 49152};
+    bit [15:0] new_bounds [6] = '{22, 53, 80, 443, 1024, 49152};
+    bit [15:0] zero [6] = '{0, 0, 0, 0, 0, 0};
+    int rules [5] = '{3, 5, 7, 1, 20};
+    int from [5] = '{80, 22, 443, 53, 0};
+    int upto [5] = '{442, 79, 1023, 79, 65535};
+    row_t mask = '0;
+    start_up();
+    single_universe();
+    dst_ports = {0, 21, 22, 52, 53, 79, 80, 442, 443, 1023, 1024, 8079, 8080, 49151, 49152, 65535};
+    key_source = SOURCE_UNIVERSE;
+    set_keys(KEYS_PERIODIC, 128);
+
+    // bank 0 with the old boundaries
+    foreach (rules[i])
+      mask[rules[i]] = 1'b1;
+    write_bounds(0, 0, old_bounds, zero);
+    foreach (rules[i])
+      write_action(rules[i], random_data());
+    for (int c = 0; c < 7; c++)
+      write_row(0, 0, 0, (1 << c) - 1, range_row((1 << c) - 1, old_bounds, 0, rules, from, upto, 1'b0));
+    for (int s = 1; s < 4; s++)
+      write_row(0, s, 0, 63, '1);
+    for (int s = 4; s < 16; s++)
+      write_row(0, s, 0, slice_values[s][0], '1);
+    write_mask(0, 0, mask);
+    wait_quiet();
+    pipe_cycles(600);
+
+    // bank 1 written ahead under full traffic, then the commit
+    write_bounds(1, 0, new_bounds, zero);
+    write_bounds(1, 1, zero, zero);
+    for (int c = 0; c < 7; c++)
+      write_row(0, 0, 0, ((1 << c) - 1) ^ 6'b101010,
+                range_row(((1 << c) - 1) ^ 6'b101010, new_bounds, 1, rules, from, upto, 1'b1));
+    for (int s = 1; s < 4; s++)
+      write_row(0, s, 0, 21, '1);
+    commit(1);
+    wait_quiet();
+    pipe_cycles(600);
+
+    // the commit and the rows sent again change nothing
+    commit(1);
+    write_bounds(1, 0, new_bounds, zero);
+    commit(1);
+    wait_quiet();
+    pipe_cycles(300);
+
+    // a boundary row written to the active bank acts from its slot
+    write_bounds(1, 0, old_bounds, zero);
+    wait_quiet();
+    pipe_cycles(300);
+    write_bounds(1, 0, new_bounds, zero);
+    wait_quiet();
+
+    // back to bank 0 with the new boundaries, the commit met by a ring reset and resent
+    write_bounds(0, 0, new_bounds, zero);
+    for (int c = 0; c < 7; c++)
+      write_row(0, 0, 0, (1 << c) - 1, range_row((1 << c) - 1, new_bounds, 0, rules, from, upto, 1'b1));
+    wait_quiet();
+    for (int round = 0; round < 4; round++) begin
+      commit(round % 2 ? 1 : 0);
+      wait_write_started();
+      wait_until(last_write_done_ns - 6.0 + $urandom_range(24000) / 1000.0);
+      ring_reset_pulse(32.0);
+      pipe_cycles(200);
+      commit(round % 2 ? 1 : 0);
+      write_bounds(round % 2, 0, new_bounds, zero);
+      commit(round % 2 ? 1 : 0);
+      wait_quiet();
+      pipe_cycles(300);
+    end
+  endtask
+
+  task automatic test_write_rate();
+    int writes = 0;
+    int j;
+    start_up();
+    single_universe();
+    key_source = SOURCE_UNIVERSE;
+    set_keys(KEYS_PERIODIC, 16);
+    program_eight(0, 0);
+    wait_quiet();
+    set_keys(KEYS_ALTERNATING);
+
+    // round robin over the eight actions, with some rows written twice in a row
+    while (writes < 520) begin
+      j = $urandom_range(7);
+      write_action(256 * 0 + rule_of[j], random_data());
+      writes++;
+      if (writes % 17 == 0) begin
+        write_action(rule_of[j], random_data());
+        writes++;
+      end
+      while (ring_queue.size() > 2)
+        @(posedge ring_clk);
+    end
+    wait_ring_idle();
+    wait_quiet(2000);
+    if (model.writes_taken < 500)
+      report($sformatf("only %0d writes taken", model.writes_taken));
+    if (model.writes_dropped != 0)
+      report($sformatf("%0d writes dropped under the sender's rate", model.writes_dropped));
+  endtask
+
+  task automatic restore_after_pipe_reset(int bank, bit [15:0] layer0 [6], bit [15:0] zero [6]);
+    write_mask(0, 0, eight_mask);
+    if (bank == 1) begin
+      write_bounds(1, 0, layer0, zero);
+      commit(1);
+    end
+  endtask
+
+  task automatic test_pipe_reset();
+    bit [15:0] layer0 [6] = '{500, 600, 700, 800, 900, 1500};
+    bit [15:0] zero [6] = '{0, 0, 0, 0, 0, 0};
+    real length;
+    start_up();
+    single_universe();
+    dst_ports = {1000};
+    src_ports = {2000};
+    code_values[0] = {63, code_of(1000, layer0, 1)};
+    code_values[1] = {63, 21};
+    code_values[2] = {63, 21};
+    code_values[3] = {63, 21};
+    key_source = SOURCE_UNIVERSE;
+    set_keys(KEYS_PERIODIC, 16);
+    program_eight(0, 0);
+    write_bounds(1, 0, layer0, zero);
+    commit(1);
+    wait_quiet();
+    pipe_cycles(100);
+
+    for (int round = 0; round < 10; round++) begin
+      // traffic with writes in flight, then the reset
+      set_keys(round % 3 == 2 ? KEYS_ALL : KEYS_PERIODIC, 8);
+      write_action(rule_of[round % 8], random_data());
+      send(make_message(2, 0, 16'($urandom), random_data()));
+      write_action(rule_of[(round + 3) % 8], random_data());
+      wait_write_started();
+      length = round % 3 == 0 ? 32.0 : 32.0 + $urandom_range(60000) / 1000.0;
+      // odd rounds: the write completes while the pipe domain is in reset,
+      // which starts at the third edge after the fall
+      if (round % 2) begin
+        wait_until(last_write_done_ns - 3.5 * pipe_period_ns - length * $urandom_range(90) / 100.0);
+        if ($realtime + length < last_write_done_ns + 8.0)
+          length = last_write_done_ns + 8.0 - $realtime;
+      end else
+        wait_until(last_write_done_ns - 40.0 + $urandom_range(80000) / 1000.0);
+      pipe_reset_pulse(length);
+      set_keys(KEYS_ALL);
+      pipe_cycles(60);
+
+      // memories kept, masks and bank cleared: resend
+      set_keys(KEYS_PERIODIC, 8);
+      write_mask(0, 0, eight_mask);
+      if (round % 2) begin
+        write_bounds(1, 0, layer0, zero);
+        commit(1);
+      end
+      wait_quiet();
+      pipe_cycles(50);
+      write_action(rule_of[round % 8], random_data());
+      write_action(rule_of[(round + 3) % 8], random_data());
+      wait_quiet();
+    end
+  endtask
+
+  // Streams forwarded, target and forwarded messages back to back, and
+  // places the ring reset so that flit position of the target message is
+  // sampled at the first edge after the reset or at the first edge in it.
+  task automatic stream_with_ring_reset(int position, bit forward_target, real length, bit release_mode);
+    ring_message stream [$];
+    int start;
+    int target_edge;
+    real rise_ns;
+    real fall_ns;
+    wait_ring_idle();
+    while ($realtime < last_write_done_ns + write_spacing_ns)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+    start = ring_edge + 2;
+    stream.push_back(make_message(2, $urandom_range(7), 16'($urandom), random_data()));
+    stream.push_back(forward_target ? make_message(1 + $urandom_range(14), $urandom_range(7), 16'($urandom), random_data())
+                                    : make_message(0, 2, 16'(rule_of[position % 8]), random_data()));
+    stream.push_back(make_message(3, $urandom_range(7), 16'($urandom), random_data()));
+    foreach (stream[i]) begin
+      stream[i].write_here = 1'b0;
+      stream[i].start_edge = start;
+      send(stream[i]);
+    end
+    // driven from edge start, flit f of the stream is sampled at edge start + 1 + f
+    target_edge = start + 1 + 18 + position;
+    if (release_mode) begin
+      rise_ns = ring_edge_time(target_edge - 3) + RING_PERIOD_NS / 2.0;
+      fall_ns = rise_ns - length;
+    end else begin
+      fall_ns = ring_edge_time(target_edge - 2) - RING_PERIOD_NS / 2.0;
+      rise_ns = fall_ns + length;
+    end
+    wait_until(fall_ns);
+    avoid_edges();
+    set_ring_reset(1'b0);
+    wait_until(rise_ns);
+    avoid_edges();
+    set_ring_reset(1'b1);
+    wait_ring_idle();
+    last_write_done_ns = $realtime;
+  endtask
+
+  task automatic test_ring_reset();
+    start_up();
+    single_universe();
+    key_source = SOURCE_UNIVERSE;
+    set_keys(KEYS_PERIODIC, 16);
+    program_eight(0, 0);
+    wait_quiet();
+
+    // alone in mid traffic
+    for (int round = 0; round < 4; round++) begin
+      write_action(rule_of[round], random_data());
+      send(make_message(4, 0, 16'($urandom), random_data()));
+      write_action(rule_of[round + 4], random_data());
+      #(100.0 + $urandom_range(150000) / 1000.0);
+      ring_reset_pulse(round % 2 ? 32.0 : 32.0 + $urandom_range(40000) / 1000.0);
+      wait_quiet();
+      write_action(rule_of[round], random_data());
+      write_action(rule_of[round + 4], random_data());
+      wait_quiet();
+    end
+
+    // writes that have crossed take their slots after a ring reset
+    for (int round = 0; round < 3; round++) begin
+      set_keys(KEYS_ALL);
+      write_action(rule_of[round], random_data());
+      if (round > 0)
+        write_action(rule_of[round + 3], random_data());
+      wait_write_started();
+      wait_until(last_write_done_ns + model.bound_ns + 2.0 * RING_PERIOD_NS);
+      ring_reset_pulse(32.0 + 8.0 * round);
+      pipe_cycles(20);
+      set_keys(KEYS_PERIODIC, 16);
+      wait_quiet();
+    end
+
+    // released and asserted at every flit position of taken and forwarded messages
+    for (int position = 0; position < 18; position++)
+      for (int variant = 0; variant < 4; variant++) begin
+        stream_with_ring_reset(position, variant[0], variant[1] ? 32.0 : 32.0 + 4.0 * $urandom_range(6), variant[1]);
+        if (position % 6 == 5)
+          wait_quiet();
+      end
+    wait_quiet();
+    for (int j = 0; j < 8; j++)
+      write_action(rule_of[j], random_data());
+    wait_quiet();
+  endtask
+
+  // random flits, keys and resets before the first reset that the model sees
+  task automatic random_start();
+    ring_message m;
+    key_source = SOURCE_RANDOM;
+    set_keys(KEYS_RANDOM, 128, 70);
+    for (int i = 0; i < 12; i++) begin
+      m = make_message($urandom_range(2), $urandom_range(7), 16'($urandom), random_data());
+      for (int k = 0; k < m.flits.size(); k++) begin
+        m.sop[k] = $urandom_range(15) == 0;
+        m.idle[k] = $urandom_range(3) == 0;
+      end
+      m.write_here = 1'b0;
+      send(m);
+    end
+    #(30.0 + $urandom_range(30000) / 1000.0);
+    pipe_rst_n = 1'b1;
+    #($urandom_range(20000) / 1000.0);
+    ring_rst_n = 1'b1;
+    #(100.0 + $urandom_range(200000) / 1000.0);
+    if ($urandom_range(1))
+      pipe_rst_n = 1'b0;
+    #($urandom_range(40000) / 1000.0);
+    ring_rst_n = 1'b0;
+    pipe_rst_n = 1'b0;
+    ring_queue.delete();
+  endtask
+
+  task automatic test_reset_crossing();
+    real offset;
+    int steps;
+    int write_kind;
+    random_start();
+
+    // the model starts inside a minimum reset of both domains
+    model = new(pipe_period_ns);
+    fork
+      begin
+        pipe_cycles(4);
+        pipe_checking = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        ring_checking = 1'b1;
+      end
+    join_none
+    #(32.0);
+    avoid_edges();
+    set_pipe_reset(1'b1);
+    set_ring_reset(1'b1);
+    pipe_cycles(8);
+
+    // half the keys read row 0 of slice 5, which a clear of row 0 zeros
+    // together with the action of rule 0
+    single_universe();
+    slice_values[5] = {0, 9};
+    key_source = SOURCE_UNIVERSE;
+    set_keys(KEYS_PERIODIC, 8);
+    program_eight(0, 0);
+    wait_quiet();
+
+    // step the reset across one write's crossing and its way down the
+    // pipeline, one pipe cycle at a time
+    steps = int'((model.bound_ns + 2.0 * RING_PERIOD_NS) / pipe_period_ns) + LATENCY + 2;
+    for (int step = 0; step < steps; step++)
+      for (int kind = 0; kind < 3; kind++) begin
+        offset = -RING_PERIOD_NS + step * pipe_period_ns + $urandom_range(300) / 1000.0;
+        // action, mask and clear writes in turn, so that a replayed or partial write would show
+        write_kind = (step + kind) % 3;
+        case (write_kind)
+          0: write_action(rule_of[step % 8], random_data());
+          1: write_mask(0, 0, eight_mask & ~(row_t'(1) << rule_of[step % 8]));
+          default: clear_row(0);
+        endcase
+        wait_write_started();
+        wait_until(last_write_done_ns + offset);
+        case (kind)
+          0: pipe_reset_pulse(32.0);
+          1: ring_reset_pulse(32.0);
+          default: both_reset_pulse(32.0);
+        endcase
+        pipe_cycles(12);
+
+        // resend, the mask first so that the outcome shows
+        if (kind != 1 || write_kind == 1)
+          write_mask(0, 0, eight_mask);
+        if (write_kind == 2) begin
+          clear_row(0);
+          restore_eight(0, 0, 0);
+        end
+        write_action(rule_of[step % 8], random_data());
+        wait_quiet();
+      end
+  endtask
+
+  // run
+
+  initial begin
+    real ring_phase;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", pipe_period_ns));
+    void'($value$plusargs("mismatch_lines=%d", print_limit));
+    // +seed gives another stream, which the simulator's own seed still moves,
+    // so that reseeded runs differ
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed ^ $urandom));
+    else
+      seed = -1;
+    // the write-rate run is about the B0 key rate
+    if (test_name == "write_rate")
+      pipe_period_ns = 1.0 / 1.2;
+    write_spacing_ns = 128.0 * pipe_period_ns + 0.5;
+    pipe_first_edge_ns = pipe_period_ns;
+    ring_phase = 1.37 + $urandom_range(2000) / 1000.0;
+    ring_first_edge_ns = ring_phase + RING_PERIOD_NS / 2.0;
+    $display("test %s seed %0d pipe period %0.4f ns ring period %0.1f ns phase %0.3f ns",
+             test_name, seed, pipe_period_ns, RING_PERIOD_NS, ring_phase);
+    if (test_name != "reset_crossing")
+      model = new(pipe_period_ns);
+    fork
+      run_pipe_clock();
+      run_ring_clock();
+    join_none
+    fork
+      begin
+        #(test_name == "write_rate" ? 150000.0 : 90000.0);
+        $display("BENCH FAIL watchdog expired in test %s", test_name);
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "lookup": test_lookup();
+      "clear": test_clear();
+      "ring": test_ring();
+      "rebuild": test_rebuild();
+      "write_rate": test_write_rate();
+      "pipe_reset": test_pipe_reset();
+      "ring_reset": test_ring_reset();
+      "reset_crossing": test_reset_crossing();
+      default: report($sformatf("unknown test %s", test_name));
+    endcase
+
+    set_keys(KEYS_NONE);
+    pipe_cycles(LATENCY + 4);
+    $display("lookups %0d hits %0d writes taken %0d dropped %0d discarded %0d forwarded flits %0d resets pipe %0d ring %0d hypotheses at most %0d",
+             model.lookups, model.hits, model.writes_taken, model.writes_dropped, model.writes_discarded,
+             model.ring_forwarded, pipe_resets, ring_resets, model.max_hypotheses);
+    if (latency_min != latency_max)
+      report($sformatf("result latency varies from %0d to %0d cycles", latency_min, latency_max));
+    if (test_name == "workload") begin
+      $display("FIGURE key_to_result_cycles %0d", latency_max);
+      for (int d = 1; d < 5; d++)
+        if (hdr_delay_votes[d] == hdr_checks)
+          $display("FIGURE hdr_bus_cycles %0d", d);
+    end
+    if (errors == 0 && model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches", errors);
+    $finish;
+  end
+
+endmodule
