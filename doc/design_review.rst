@@ -6,7 +6,16 @@ concrete cases through it: area and pins against the floorplan, timing budgets
 across boundaries and corners, clocks and power, and the design's own hazards.
 Each finding below is shown by a failing case, and the plan was changed to fix
 it. DR-12 to DR-14 come from a second round on the revised plan. Bench runs are
-named by their ``test`` plusarg, and layout figures stand in the run records.
+named by their ``test`` plusarg, and layout runs by their record. The twelve
+bench runs of the top's design file (the nine tests, with a second seed of
+``pipe_reset``, ``ring_reset`` and ``reset_crossing``) pass on the present RTL
+in the sign-off bench check.
+
+The changes that later layout runs forced (the partition's registered reset,
+each memory's own P0 registers, the write decode moved into the top and the
+action write select copied per partition) are recorded with their failing
+paths in part-place-1, part-place-2 and top-place-1. They have had no review
+round of their own.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +37,7 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
        disjoint rows. New rows are written while the old ones serve, and the
        commit switches boundaries and codes in one slot.
      - ``test=rebuild``, each lookup checked against the tables as they stood
-       at its K1 cycle
+       at its K1 cycle (passes)
    * - DR-2
      - At 1.2 GHz the keys leave 9.5 M empty slots/s and writes may use
        9.375 M/s. With one holding register busy about 8 cycles after its
@@ -41,7 +50,7 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
        consecutive writes take consecutive empty slots.
      - ``test=write_rate``: B0 key rate, at least 500 writes at one per 128
        cycles, gaps alternating 8 and 128, every write applied once and in
-       order
+       order (passes)
    * - DR-3
      - After one write all four handshake flops are 1. A pipe reset alone
        clears the pipe side, the synchronised request then differs from the
@@ -51,8 +60,8 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
      - Each reset is also synchronised into the other domain and clears that
        domain's end of the crossing. A cut message is dropped. The minimum
        reset length covers both synchronisers and three ring cycles.
-     - ``test=reset_crossing``, ``test=pipe_reset``, ``test=ring_reset``:
-       memory writes equal accepted messages
+     - ``test=reset_crossing``, ``test=pipe_reset``, ``test=ring_reset``,
+       each with two seeds: memory writes equal accepted messages (passes)
    * - DR-4
      - The valid-mask flops sit behind clock gates enabled only by mask
        writes, so the synchronous reset never reaches them. About half power
@@ -61,8 +70,9 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
      - high
      - The reset is ORed into the enable of every clock gate whose registers
        have a reset value.
-     - four-state test (memories unknown, reset, lookups with no writes,
-       ``res_hit`` known and 0), and RTL assertions that those enables are
+     - four-state test (``make xprop``: memories unknown, reset, lookups with
+       no writes, ``res_hit`` known and 0), which passes with 1,513 results
+       checked over 2,028 cycles, and RTL assertions that those enables are
        high in reset
    * - DR-5
      - Rule 0 of ``u_part0``, from the channel-1 memory in row 6 to the match
@@ -73,9 +83,11 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
      - high
      - A register at the end of each channel (P2), with the channel vectors
        and the valid mask combined in P3. The latency becomes 11 cycles.
-     - run record of the trial placement of the partition at the slow corner
-       with propagated clocks at 833.3 ps, listing the 256 worst match-path
-       endpoints
+     - partition placement records part-place-1 (worst P2 end +18.9 ps, P3
+       +53.3 ps, ideal clocks at 869.5 ps) and part-place-2, and the later
+       part-cts and part-route runs (part-route-4: every path +47.9 ps or more
+       at 869.5 ps on extracted wires). Each placement lists the 256 worst P2
+       and P3 ends. Not yet run: that list at 833.3 ps with propagated clocks
    * - DR-6
      - Eight copies of one netlist share the ring and nothing gives a block
        its identity, so a write meant for one block is taken by all eight or
@@ -85,7 +97,7 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
        the message whose count reaches it as 0.
      - ``test=ring``: a message addressed past the block is forwarded with
        the count decremented and the tables unchanged, one addressed to it is
-       taken
+       taken (passes)
    * - DR-7
      - With valid and data only, a ring reset released at flit 6 of a message
        makes the node take a data flit as a header, write a random target and
@@ -93,8 +105,9 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
      - medium
      - ``ring_in_sop`` and ``ring_out_sop`` mark message starts. A node
        leaving reset neither takes nor forwards flits until the next start.
-     - ``test=ring_reset``: reset released at each flit position, no write
-       from a cut message and no headless tail at ``ring_out``
+     - ``test=ring_reset``, two seeds: reset released at each flit position,
+       no write from a cut message and no headless tail at ``ring_out``
+       (passes)
    * - DR-8
      - The clear wrote rows 0 to 63 only, so 1,536 of the 2,048 actions stayed
        random, and a hit on local rule 100 returned random data.
@@ -102,7 +115,7 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
      - The clear runs over rows 0 to 255, and the match memories ignore rows
        above 63.
      - ``test=clear``: a hit on a rule whose action was never written returns
-       action 0
+       action 0 (passes)
    * - DR-9
      - Counting K0 as edge 0, the stage list put R0 at edge 10, which gives 10
        cycles against the 11 stated.
@@ -110,7 +123,7 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
      - The list includes the P2 channel-end register and puts R0 at edge 11.
        Interface gives the latency with both reference edges.
      - ``test=lookup`` asserts the latency on every lookup, and
-       ``test=workload`` prints ``key_to_result_cycles``
+       ``test=workload`` prints ``key_to_result_cycles`` as 11 (passes)
    * - DR-10
      - B0 may change about 1,200 instances of a partition and 720 of the top.
        An LVT to SLVT swap of an AND3 gains about 10.6 ps, so B0 can bring
@@ -119,15 +132,19 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
      - medium
      - A0's flow repairs setup with a margin towards 833.3 ps, spending SLVT
        within 32% where paths need it. B0 fixes the rest.
-     - run record of the routed A0 databases: instances on paths with less
-       than 36.2 ps of slack at each level, against 1,200 and 720
+     - count of instances on paths with less than 36.2 ps of slack on the
+       routed A0 database of each level, against 6% of its instances (about
+       1,650 and 1,520 at the sizes of part-route-4 and top-route-2). Not yet
+       run
    * - DR-11
      - A 347 x 297 um partition holds 52,195 um2 of memories and cells at
        50.6%, not the 52% planned, so the floorplan check fails.
      - medium
      - Die and core are given apart, with a core of about 343 x 293 um
        (51.9%), and the channel widths are derived from the core.
-     - CI floorplan check (utilisation) on the first placed partition
+     - CI floorplan check (``make tcam_part-check``,
+       ``scripts/check_floorplan.py``), which passes all 18 items on the
+       placement of part-place-2, with 52.19% at the start
    * - DR-12
      - A commit that toggles the bank can be neither repeated nor left out
        around a ring reset. A resent commit that had arrived swaps back to
@@ -138,7 +155,7 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
        bank, so both can be repeated. Interface, Resets states which held
        writes each reset drops.
      - ``test=rebuild`` (repeated commits and boundary rows),
-       ``test=reset_crossing``
+       ``test=reset_crossing`` (both pass)
    * - DR-13
      - A node entering reset forwards a cut message, its header and 8 of its
        16 data flits. The next node, still counting towards 16 data flits,
@@ -148,7 +165,7 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
      - Every flit with ``sop`` set ends and discards an unfinished message at
        every node, whatever its hop count.
      - ``test=ring``: a truncated message followed by one with a non-zero hop
-       count, nothing written
+       count, nothing written (passes)
    * - DR-14
      - The top's IR-drop analysis stated no load for the four partitions.
        Their memories alone draw 4 x 32 x 2.0 = 256 mW, while the top's
@@ -160,4 +177,5 @@ named by their ``test`` plusarg, and layout figures stand in the run records.
        The top's sign-off configuration names the partition as a hardened
        block, so the load is taken from the partition's run, and the check
        fails if it is missing.
-     - the top's sign-off run, ``ir`` check (to be run)
+     - the top's sign-off run, ``ir`` check, with ``tcam_part`` named as a
+       hardened block in the top's sign-off configuration. Not yet run

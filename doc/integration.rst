@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-The block is a hard macro of about 734 x 654 um, delivered in two revisions
+The block is a hard macro of 738.288 x 660.96 um (as measured in run
+top-route-2), delivered in two revisions
 with the same function, outline, pins and memories. A0 is timed for a
 1.15 GHz pipe clock and B0 for 1.2 GHz. The switch carries eight copies, two
 ACL stages in each of four ingress pipes, all on one table-write ring. The
@@ -39,10 +40,13 @@ Views
      - LEF, Liberty per corner, netlist and SPEF of ``tcam_part``
      - A0, B0, for a flat timing run
 
-Make builds every view from the routed databases. Each Liberty view is written
-with one corner loaded and from constraints without a driving cell on the
-clock port, so no driver delay is counted twice. Arcs through the memories
-rest on their typical-only views with a 10% derate, so they are estimates.
+Make builds the views from the finished databases. At present it writes the
+partition's views (LEF, Liberty at each corner, netlist, SPEF and GDS) and the
+block's GDS, netlist and SPEF. The rules for the block's own LEF and Liberty
+views are not yet in the flow. Each Liberty view is written with one corner
+loaded and from constraints without the input driving cells, so no driver
+delay is counted twice. Arcs through the memories rest on their typical-only
+views with a 10% derate, so they are estimates.
 
 Pins
 ----
@@ -91,10 +95,10 @@ The Liberty view gives the latency from each clock pin to the port registers,
 and the port budgets below count from the mean of those arrivals. Both resets
 are asynchronous, active low and may be asserted alone or together at any
 time. Each must be held for the minimum length of Interface, Resets with both
-clocks running. The result and ring outputs are forced to 0 by their reset
-port directly, so each reset port has a combinational path to its domain's
-outputs. ``scan_en`` and ``test_mode`` are held low in functional
-operation.
+clocks running. Every output comes straight from a register, and no reset
+port has a combinational path to an output. The result and ring outputs are 0
+from the edges given in Interface, Resets. ``scan_en`` and ``test_mode`` are
+held low in functional operation.
 
 Port budgets
 ------------
@@ -151,9 +155,32 @@ and a 5 fF load on every port.
      - output 1.6 ns
      - 2,375 ps
      - 2,375 ps
+   * - ``scan_en``, ``test_mode``
+     - west
+     - pipe
+     - input, 20% of the period (173.9 ps, 166.7 ps)
+     - 670.6 ps
+     - 641.6 ps
+   * - ``scan_in``, ``scan_out`` of chains 0 to 5 and 8 to 23
+     - west, east
+     - pipe
+     - input and output, 20% of the period (173.9 ps, 166.7 ps)
+     - 670.6 ps
+     - 641.6 ps
+   * - ``scan_in``, ``scan_out`` of chains 6 and 7
+     - west, east
+     - ring
+     - input and output 800 ps
+     - 3,175 ps
+     - 3,175 ps
 
 The share left inside is the period less the budget and the 25 ps setup
-uncertainty.
+uncertainty. The test ports take a fifth of their clock's period, so that a
+partition's chain still meets that partition's own input and output budgets
+through the spine. In shift mode the same budgets hold in picoseconds, against
+the 10 ns shift clock, except that the test ports take 2 ns. The sign-off
+configuration asks every port in shift mode for at least 335 ps, the smallest
+functional budget.
 
 Power
 -----
@@ -342,9 +369,9 @@ Interface, Resets.
 
 A pipe reset drops every write in the pipeline and on both sides of the
 crossing, and clears the masks, the boundaries and the active bank. The match
-and action memories keep their contents. At most the last five writes to a block
-are lost: two in each queue and one being taken. Software resends the match
-rows, action rows and clears among the last five writes that it sent to the block before
-the reset and any that it sent during the reset. It then writes the boundary rows of the bank that the
-rows are coded for, commits that bank, and writes the masks last in rule
-order, as in a table load.
+and action memories keep their contents. At most the last five writes to a
+block are lost: two in each queue and one being taken. Software resends the
+match rows, action rows and clears among the last five writes that it sent to
+the block before the reset and any that it sent during the reset. It then
+writes the boundary rows of the bank that the rows are coded for, commits that
+bank, and writes the masks last in rule order, as in a table load.

@@ -54,16 +54,19 @@ memory, result registers, ring node, write path and the neighbour's header bus.
      - Contents
    * - ``tcam_part``
      - partition
-     - slice registers, 32 match memories, channel ANDs, valid mask, match register, holding registers
+     - input reset registers, 32 match memories, channel ANDs, valid mask, match register, holding registers
+   * - ``tcam_part_slot``
+     - partition
+     - P0 registers and write data select of one memory, 32 instances
    * - ``tcam_part_encoder``
      - partition
      - 512-input priority encoder
    * - ``tcam_key_*``
      - top
-     - key input register, range encoder with its two boundary banks and active bank, search key register, fan-out copies
+     - key input register, range encoder with its two boundary banks and active bank, search key register, fan-out copies with the partition write decode
    * - ``tcam_merge``
      - top
-     - choice of the winning partition, action address
+     - choice of the winning partition, action address and write controls
    * - ``tcam_action``
      - top
      - eight action memories, action select
@@ -81,7 +84,7 @@ memory, result registers, ring node, write path and the neighbour's header bus.
      - ring forwarding and message take
    * - ``tcam_reset_sync``
      - top
-     - reset synchroniser, one per domain
+     - reset synchroniser with its test bypass, one per reset and domain
    * - ``tcam_sync``
      - both
      - two-flop synchroniser (``sync_stage1``, ``sync_stage2``)
@@ -95,16 +98,13 @@ memory, result registers, ring node, write path and the neighbour's header bus.
 Pipeline
 --------
 
-The range encoder turns each 16-bit L4 port into two 6-bit thermometer codes,
-so the 104-bit key becomes the 96-bit search key of Interface, Key and search
-key. The search key is sent to all four partitions. In a partition, each of the
-16 six-bit slices addresses two memories, whose addressed rows are the bitmaps
-of the rules that accept that slice value. The bitmaps are ANDed, masked with
-the valid bits and priority encoded. The top picks the lowest partition with a
-hit and reads the action of the winning rule.
-
-Edges are counted from the rising edge of ``pipe_clk`` that samples
-``key_valid`` (edge 0). Each row below is the register loaded at that edge.
+The range encoder gives the 96-bit search key of Interface, Key and search key,
+which is sent to all four partitions. In a partition each of the 16 slices
+reads two bitmap rows, which are ANDed, masked with the valid bits and priority
+encoded. The top picks the lowest partition with a hit and reads the action of
+the winning rule. Edges are counted from the rising edge of ``pipe_clk`` that
+samples ``key_valid`` (edge 0). Each row below is the register loaded at that
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -128,12 +128,12 @@ Edges are counted from the rising edge of ``pipe_clk`` that samples
      - K2
      - top
      - centre
-     - four copies of the search key and valid bit, each with its partition's write slot
+     - four copies of the search key and valid bit, each with its partition's decoded write slot
    * - 3
      - P0
      - partition
-     - inner edge
-     - slice registers and write slot
+     - beside each memory, inner corner
+     - each memory's own address, enable, write enable and holding-register select, the lookup valid and the mask write
    * - 4
      - P1
      - partition
@@ -142,7 +142,7 @@ Edges are counted from the rising edge of ``pipe_clk`` that samples
    * - 5
      - P2
      - partition
-     - channel ends
+     - channels
      - running AND of each channel (channel-end registers)
    * - 6
      - P3
@@ -158,7 +158,7 @@ Edges are counted from the rising edge of ``pipe_clk`` that samples
      - M0
      - top
      - centre
-     - lowest partition with a hit, global index and action address
+     - lowest partition with a hit, global index, action address and write controls
    * - 9
      - A0
      - top
@@ -176,31 +176,26 @@ Edges are counted from the rising edge of ``pipe_clk`` that samples
      - ``res_valid``, ``res_hit``, ``res_index``, ``res_action``
 
 R0 launches the result at edge 11, so the latency is 11 cycles against a limit
-of 14. The three spare stages are kept for what trial placement shows, such as
-a second encoder level in P4 or a repeater stage on the key path. Using one
+of 14. The three spare stages are kept for what placement shows, such as a
+second encoder level in P4 or a repeater stage on the key path. Using one
 changes the latency stated in Interface, Latency and rate, and must be done
 before A0's RTL freeze, because B0 adds no flop.
 
-The header bus has two stages of its own, outside this pipeline (Header bus
-below).
+The header bus is outside this pipeline. ``tcam_hdr_bus`` holds two 520-bit
+registers on ``pipe_clk`` with no reset and no enable, ``hdr_stage1_q`` near the
+north edge and ``hdr_stage2_q`` near the south edge.
 
 Partition
 ---------
 
-Memories and slices
-~~~~~~~~~~~~~~~~~~~
+Memories and channels
+~~~~~~~~~~~~~~~~~~~~~
 
-Slice ``s`` of the search key addresses two 64x256 memories. Half A holds rules
-0 to 255 and half B rules 256 to ``RULES - 1``. Row ``v`` of memory ``(s, h)``
-is the bitmap of the rules of half ``h`` that accept value ``v`` in slice
-``s``. The 32 memories are instances ``u_ram_s<s>_a`` and ``u_ram_s<s>_b`` of
-``tcam_ram_64x256``, and every one of them reads in every lookup slot.
-
-Channels and the running AND
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The memories stand in three column pairs, each facing a logic channel. Rows of
-memories are numbered from 1 at the inner edge to 6 at the far edge.
+Slice ``s`` of the search key addresses two 64x256 memories, ``u_ram_s<s>_a``
+for rules 0 to 255 and ``u_ram_s<s>_b`` for rules 256 to ``RULES - 1``, whose
+rows are the bitmaps of Interface, Lookup. Every memory reads in every lookup
+slot. The memories stand in three column pairs, each facing a logic channel.
+Rows of memories are numbered from 1 at the inner edge to 6 at the far edge.
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +217,17 @@ memories are numbered from 1 at the inner edge to 6 at the far edge.
      - 3 to 6
      - ``chan3a_and_q``, ``chan3b_and_q``
 
-In each channel the AND is built as a running vector from the far edge towards
-the inner edge, with the highest slice of the channel at the far edge. Each row
-adds the memories beside it, so every bitmap is carried only as far as the
-next row and no bitmap crosses the partition. The channel-end registers (P2)
-stand at the inner end of each channel. Rows 1 and 2 of the third column pair
-hold no memory, and the valid mask, match register and priority encoder stand
-there at the inner corner.
+Slices 0 and 1 of channels 1 and 2 stand in row 1 and slices 10 and 11 in row
+6. In channel 3 slice ``s`` stands in row ``s - 9``. The RTL writes each
+channel's AND as a running vector from the highest slice at the far edge
+towards the inner edge, so that each row would add only the memories beside
+it. Synthesis rebuilds each bit as one tree over the channel's slices, and the
+placer puts these trees and the channel-end registers near the middle of the
+channel (part-place-x1, part-route-3). Holding the channel-end registers at the
+inner edge was tried and not adopted (part-place-x1). A chain that is kept row
+by row through synthesis is open. Rows 1 and 2 of the third column pair hold no
+memory, and the valid mask, match register and priority encoder stand there at
+the inner corner.
 
 Match, valid mask and encoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,37 +241,73 @@ edge. Valid bits of rules ``RULES`` to 511 do not exist and read as 0.
 At P4 the encoder ``tcam_part_encoder`` finds the lowest set bit of
 ``match_q`` as a tree of nine levels, in which the lower node of each pair
 wins. The partition's ``res_hit`` and ``res_index`` are 0 when the slot holds
-no lookup or nothing matched.
+no lookup or nothing matched, and its reset is folded into their data terms.
 
-Write decode
-~~~~~~~~~~~~
+P0 registers and memory writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The P0 registers hold the lookup valid bit, the search key and the write slot.
+The top decodes every partition write before its K2 copies (Key fan-out and
+write decode), so a partition input reaches the P0 registers of a memory
+through wire and one address select. Each memory has its own P0 registers in
+``tcam_part_slot`` (instances ``u_slot_s<s>_<a|b>``), which are placed beside
+it, so the path from P0 into the memory is wire only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Place
+     - Reset
+     - Loaded with
+   * - ``ram_ce_q``, ``ram_we_q``
+     - beside memory ``(s, h)``
+     - 0
+     - ``key_valid | wr_ram[2s+h]``, ``wr_ram[2s+h]``
+   * - ``ram_addr_q``
+     - beside memory ``(s, h)``
+     - none
+     - slice ``s`` of ``key_data`` in a lookup slot, else ``wr_row``
+   * - ``ram_sel_q``
+     - beside memory ``(s, h)``
+     - none
+     - ``wr_sel``
+   * - ``key_valid_q``
+     - inner corner
+     - 0
+     - ``key_valid``
+   * - ``mask_write_p0_q``, ``mask_sel_p0_q``
+     - inner corner
+     - 0, none
+     - ``wr_mask``, ``wr_sel``, carried on to P3 for the mask write
+
 In a lookup slot every memory is enabled and reads the row given by its slice.
-In a write slot the address is the row from the write address. A match row
-enables and writes only memory ``(s, h)`` of the address. A table clear with a
-row below 64 writes that row of all 32 memories, and a clear of a higher row
-writes none of them. A memory write is dropped at an edge that samples reset,
-like every other write in the pipeline. A slot never holds a key and a write at
-once, which an assertion checks.
+A match row sets one bit of ``wr_ram``, a table clear of a row below 64 sets
+all 32, and a clear of a higher row sets none. The P0 enable and write enable
+are cleared while the partition is in reset, so no memory pin is gated by a
+reset. A write whose slot was loaded into P0 before the partition entered reset
+is still written at P1. A slot never holds a key and a write at once, which an
+assertion checks.
 
 Holding registers and the two-cycle rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Write data reaches the 32 memories' ``wd_in`` pins and the valid mask from two
-256-bit holding registers, ``hold0_q`` and ``hold1_q``, used in turn. When the
-write path fills its pipe-side entry ``k``, it drives ``hold_load[k]`` and
-``hold_data`` (the row, zero for a clear) from registers, and every partition's
-holding register ``k`` loads them at the next edge. The slot carries ``wr_sel``,
-which picks the register at the writing edge.
+Write data reaches the memories and the valid mask from two 256-bit holding
+registers, ``hold0_q`` and ``hold1_q``, used in turn. When the write path fills
+its pipe-side entry ``k``, it drives ``hold_load[k]`` and ``hold_data`` (the
+row, zero for a clear) from registers, and every partition's holding register
+``k`` loads them at the next edge. Each memory has its own 256-bit write data
+select between the two holding registers, steered by its ``ram_sel_q``. The
+valid mask has one more, steered by the select carried with the mask write.
 
 A holding register is loaded at least two cycles before any edge that writes
 from it, is not reloaded at that edge or the edge before, and is held until
-the slot has passed its last use. The paths from the holding registers to
-``wd_in`` and to the masks are therefore two-cycle paths (Clocks and modes),
-and the 8,192 ``wd_in`` pins of a partition need no hold buffers. Immediate
-assertions in ``tcam_part`` check the rule at every edge that writes a memory
-or a mask, and the write path checks it at the source (Write path and crossing).
+the slot has passed its last use. Its paths through the selects to ``wd_in``
+and to the masks are therefore two-cycle paths. Because no edge that writes
+from a holding register also loads it, their hold check is moved back one
+cycle too (Clocks and modes), and the 8,192 ``wd_in`` pins of a partition need
+no hold buffers. Immediate assertions in ``tcam_part`` and ``tcam_part_slot``
+check the rule at every edge that writes a memory or a mask, and the write
+path checks it at the source.
 
 Ports
 ~~~~~
@@ -295,7 +330,7 @@ a register.
    * - ``pipe_rst_n``
      - in
      - 1
-     - synchronous reset, active low, synchronised by the top
+     - reset, active low, synchronised by the top and registered at the input
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -312,38 +347,30 @@ a register.
      - in
      - 96
      - search key
-   * - ``wr_valid``
+   * - ``wr_ram``
      - in
-     - 1
-     - write slot for this partition (match row, mask row or clear)
-   * - ``wr_target``
+     - 32
+     - bit ``2s + h`` writes memory ``(s, h)`` in this slot
+   * - ``wr_row``
      - in
-     - 3
-     - 0 match row, 1 mask row, 5 clear
-   * - ``wr_addr``
+     - 6
+     - row written
+   * - ``wr_mask``
      - in
-     - 11
-     - bits 10:7 slice, 6 half, 5:0 row (clear: bits 7:0 row, written only below 64)
+     - 2
+     - bit ``h`` writes valid mask half ``h`` at P3
    * - ``wr_sel``
      - in
      - 1
      - holding register used by this slot
-   * - ``hold_load``
+   * - ``hold_load``, ``hold_data``
      - in
-     - 2
-     - load holding register 0 or 1 at this edge
-   * - ``hold_data``
-     - in
-     - 256
-     - row for the holding register
-   * - ``res_valid``
+     - 2, 256
+     - load holding register 0 or 1 at this edge with ``hold_data``
+   * - ``res_valid``, ``res_hit``
      - out
-     - 1
-     - result valid
-   * - ``res_hit``
-     - out
-     - 1
-     - a valid rule matched
+     - 1, 1
+     - result valid, a valid rule matched
    * - ``res_index``
      - out
      - 9
@@ -357,66 +384,64 @@ Key input and range encoder
 
 K0 registers ``key_data`` and ``key_valid``, with the valid bit held clear in
 reset. At K1 each L4 port is compared with the six boundaries of each of its
-two layers in the active bank, and the comparisons form the thermometer codes
-of Interface, Range codes. The boundaries are 768 flops (two banks, two ports,
-two layers, six boundaries of 16 bits), cleared by reset, and the active bank
-is one flop.
+two layers in the active bank, and the comparisons form the codes of Interface,
+Range codes. The boundaries are 768 flops (two banks, two ports, two layers,
+six boundaries of 16 bits), cleared by reset, and the active bank is one flop.
 
-Bank 0 gives the thermometer code and bank 1 the thermometer code XOR 101010,
-so the rows written for one bank are never read for a key encoded by the
-other. Software writes the rows and boundaries of the inactive bank while the
-active one serves, and a commit switches boundaries and codes together in one
-slot. A boundary row names its bank and a commit names the bank to make active,
-so either can be repeated. Boundary rows and commits are applied at the K1
-edge of their slot.
+A commit switches boundaries and codes together in one slot. A boundary row
+names its bank and a commit names the bank to make active, so either can be
+repeated. Both are applied at the K1 edge of their slot.
 
-Key fan-out
-~~~~~~~~~~~
+Key fan-out and write decode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 K2 holds four register copies, one per partition, of the valid bit, the search
-key and that partition's write slot. Each copy stands at the centre beside its
-partition's pins. Synthesis keeps the copies apart, since their key bits have
-equal inputs and would otherwise be merged into one register driving all four
-partitions. A partition's write slot is valid for a match or mask row whose
-address bits 12:11 name the partition, and for every table clear. A small copy
-of the slot (valid, target, address bits 8:0, select) travels on from K2 to M0
-for the action memories.
+key and that partition's decoded write slot. Each copy stands at the centre
+beside its partition's pins. Synthesis keeps the copies apart, since their key
+bits have equal inputs and would otherwise be merged into one register driving
+all four partitions.
+
+The decode comes before the copies. A match row whose address bits 12:11 name
+the partition sets ``wr_ram`` bit ``2s + h`` from address bits 10:6, and a
+table clear of a row below 64 sets all 32 bits in every partition. A mask row
+for the partition sets ``wr_mask`` bit ``h`` from address bit 6. ``wr_row`` is
+address bits 5:0 and ``wr_sel`` the slot's entry. A second slot copy (valid for
+an action row or any table clear, the clear flag, address bits 8:0 and the
+select) is loaded at K2 and delayed to M0 for the action memories.
 
 Merge
 ~~~~~
 
 M0 takes the four partitions' P4 outputs, picks the lowest partition with a
 hit, and forms the global index ``{p, local index}``. The action address is
-the local index: bit 8 picks the half and bits 7:0 the word.
+the local index: bit 8 picks the half and bits 7:0 the word. For a write slot
+M0 loads the write enables, the row and, in four copies, the write select
+``write_sel_q[3:0]`` and clear ``write_clear_q[3:0]``. Copy ``p`` steers the
+write data of partition ``p``'s two action memories, so each register drives
+128 ``wd_in`` pins rather than 512.
 
 Action memory
 ~~~~~~~~~~~~~
 
 Eight 256x64 memories hold the actions. Memory ``(p, h)``, instance
 ``u_ram_p<p>_<a|b>`` of ``tcam_action``, holds the actions of rules ``256h`` to
-``256h + 255`` of partition ``p``. At A0 the memories
-capture the address, and at A1 the word of the winning memory is selected and
-the result assembled. An action row for local rule ``r`` writes word
-``r mod 256`` of the four memories of half ``r div 256``, one action for each
-partition. A table clear writes row ``v`` of all eight.
+``256h + 255`` of partition ``p``. At A0 the memories capture the address, and
+at A1 the word of the winning memory is selected and the result assembled. An
+action row for local rule ``r`` writes word ``r mod 256`` of the four memories
+of half ``r div 256``, one action for each partition. A table clear writes row
+``v`` of all eight.
 
-Result
-~~~~~~
-
-R0 drives the result ports. ``res_hit``, ``res_index`` and ``res_action`` are
-forced to 0 when the slot holds no lookup or on a miss.
+R0 (``tcam_result``) drives the result ports straight from registers cleared by
+the synchronised reset. ``res_hit``, ``res_index`` and ``res_action`` are forced
+to 0 when the slot holds no lookup or on a miss.
 
 Ring node
 ~~~~~~~~~
 
-The ring node forwards each flit one ``ring_clk`` cycle after it arrives,
-decrements the hop count of a forwarded header, and takes a message whose hop
-count is 0. Its behaviour at the ports, including the flits it discards, is
-specified in Interface, Ring node. A flit with ``ring_in_sop`` set ends and
-discards an unfinished message at every node, so a message cut by an upstream
-reset can't be completed with the flits of the next one. A taken message is
-assembled into a target, an address and a 256-bit row. A message with target 6
-or 7 is taken and discarded.
+The ring node forwards and takes messages as specified in Interface, Ring node.
+A flit with ``ring_in_sop`` set ends an unfinished message at every node, so a
+message cut by an upstream reset can't be completed with the flits of the next
+one. A taken message is assembled into a target, an address and a 256-bit row.
 
 Write path and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,9 +457,9 @@ qualified crossing whose load enable comes from the synchroniser output.
 
 Pipe-side entries are used in turn (0, 1, 0, 1). Filling entry ``k`` loads
 the partitions' holding register ``k`` one edge later, and the entry is ready
-no earlier than two cycles after that. The scheduler looks at ``slot_empty``
-(K0 holds no key) and, when the head entry is ready, asserts ``wr_issue`` in
-that cycle with the target, address and select, which K1 captures. The slot then travels down the
+two edges after that. The scheduler looks at ``slot_empty`` (K0 holds no key)
+and, when the head entry is ready, asserts ``wr_issue`` in that cycle with the
+target, address and select, which K1 captures. The slot then travels down the
 pipeline and each target is applied where its table is read.
 
 .. list-table:: Where writes are applied (edges counted from the slot's K0 edge)
@@ -469,23 +494,17 @@ pipeline and each target is applied where its table is read.
      - P1 (4), A0 (9)
      - zero
 
-Because each table is written at the edge at which a lookup in the same stage
-reads it, every key ahead of the write's slot sees the old table and every key
-behind it the new one. Consecutive writes can take consecutive empty slots,
-since they use different entries and holding registers.
+Each table is written at the edge at which a lookup in the same stage reads
+it, which gives the order of Interface, Writes. Consecutive writes can take
+consecutive empty slots, since they use different entries and holding
+registers.
 
-An entry is released 10 cycles after its slot is issued, once A0 has used it.
-Assertions in the write path check that an entry is never issued within two
-cycles of its load and never reloaded within 10 cycles of its issue. The
-readiness bound seen at the ports is given in Interface, Writes.
-
-Header bus
-~~~~~~~~~~
-
-``tcam_hdr_bus`` holds two 520-bit registers, ``hdr_stage1_q`` near the north
-edge and ``hdr_stage2_q`` near the south edge, on ``pipe_clk`` with no reset
-and no enable. The bus runs down the vertical arm and crosses the horizontal
-arm at the centre.
+An entry is released at the ninth edge after the K1 edge of its slot, once A0
+has used it, and can be loaded again from the tenth. Assertions in the write
+path check that an entry is issued no earlier than the third edge after its
+load and loaded no earlier than the tenth edge after its issue. The entry data
+reaches the boundary banks and the action memories' ``wd_in`` on two-cycle
+paths, which assertions in the range encoder and the action memory check.
 
 Memories
 --------
@@ -521,7 +540,9 @@ hold), so timing adds a derate of 10% to both macros and every figure that
 rests on them is an estimate. All pins are on one vertical edge on M4 (the west
 edge in R0), so the macros are placed in R0 or MY and never rotated. The 50 ps
 hold at every corner needs room for about five hold buffers in front of each
-input pin, except ``wd_in``, which the two-cycle paths exempt.
+address and control pin. The match memories' ``wd_in`` pins need none (Holding
+registers and the two-cycle rule), and the action memories' ``wd_in`` pins keep
+their hold check at the launch edge.
 
 Clocks and modes
 ----------------
@@ -564,14 +585,17 @@ Clocks and modes
 Both modes are timed with 5% derates early and late on cells and nets, 10% on
 the memories, and a clock uncertainty of 25 ps for setup and 8 ps for hold. In
 ``shift`` mode the constraint clocks keep the port names. The modes are held by
-case analysis on ``scan_en`` and ``test_mode``. The layout flow leaves both
-free, so that shift paths get hold repair.
+case analysis on ``scan_en`` and ``test_mode``. The layout flow holds
+``test_mode`` at 0 but leaves ``scan_en`` free (in the partition from its clock
+tree on), so that shift paths get hold repair. It bounds the paths from
+``scan_en`` by one shift period (10 ns), because that port changes only at the
+test clock.
 
 The only crossings between the two clocks are the held write rows with their
 request toggles into the pipe domain, the acknowledges back, and each reset
-synchronised into the other domain. They are constrained by
-``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, which
-keeps a bound on every one of them, and never by clock groups.
+synchronised into the other domain. Each keeps a bounded delay
+(``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``), and no
+clock groups are set.
 
 .. list-table:: Timing exceptions
    :header-rows: 1
@@ -579,31 +603,33 @@ keeps a bound on every one of them, and never by clock groups.
    * - Exception
      - Paths
      - Reason
+   * - multicycle, setup 2 and hold 2
+     - partition holding registers (``hold0_q``, ``hold1_q``) to memory ``wd_in`` and the valid masks
+     - the two-cycle rule, checked by RTL assertions, and no edge that writes from a holding register loads it
    * - multicycle, setup 2 and hold 1
-     - partition holding registers to memory ``wd_in`` and the valid masks, pipe-side entries to the boundary registers and action memory ``wd_in``
-     - the two-cycle rule, checked by RTL assertions
-   * - bounded delay, no hold check
+     - pipe-side entries to the boundary banks and action memory ``wd_in``
+     - the two-cycle rule, checked by RTL assertions, with hold at the launch edge
+   * - bounded delay (one ``pipe_clk`` period), no hold check
      - held rows, request and acknowledge toggles, cross-domain resets
      - asynchronous clocks, with the data bounded so that it settles before its toggle is seen
-   * - bounded delay, no hold check
+   * - bounded delay (one period of its own clock), no hold check
      - ``pipe_rst_n`` and ``ring_rst_n`` to their synchronisers
      - asynchronous reset inputs
    * - case analysis
      - ``scan_en``, ``test_mode``
      - mode selection
 
-The pipe clock enters at the west edge of the horizontal arm and is carried to
-the centre, where its tree has its root. Branches of equal length run from the
-centre to the key registers at the west edge, the result registers at the east
-edge, the two header stages at the north and south ends of the vertical arm,
-and the four partitions' clock pins at their inner corners. The port budgets
-count from the mean clock arrival at the port registers, so the port registers
-of all four edges are balanced together. Each partition's clock pin is at its
-inner corner, and the top balances its K2 and M0 registers to the partition
-latency that the partition's timing views give, so the registers on each side
-of a partition boundary are clocked together. Inside a partition the memories'
-clock pins hang on the register tree with the P0 and P2 registers. The ring
-clock enters at the east edge and serves only the ring domain there.
+Each level's tree is built by the clock tree builder from LVT buffers
+(``BUFx4``, ``BUFx8``, ``BUFx12f``) with a skew bound of 30 ps, and clock wires
+are estimated on M5. The memories are sinks of the tree and are balanced with
+the registers that feed and read them. In part-cts-3 the partition's tree has
+19.5 ps of skew and 358 to 377 ps of latency. The partition's clock pin is at
+its inner corner, and the top balances the partition pins against the
+insertion delay that the partition's timing view gives, so the registers on
+each side of a partition boundary are clocked together. The port budgets count
+from the mean clock arrival at the port registers, so the port registers of all
+four edges are balanced together. The ring clock enters at the east edge and
+serves only the ring domain there.
 
 Resets and synchronisers
 ------------------------
@@ -612,11 +638,28 @@ Each reset is asynchronous at its port and passes a ``tcam_reset_sync`` in its
 own domain, made of two plain flops without a reset. After it the reset is
 synchronous, because the kit's scan flops have no asynchronous reset. With
 ``test_mode`` high the synchroniser is bypassed and the internal reset follows
-the port. The synchronised pipe reset drives the partitions' ``pipe_rst_n``
-pins as an ordinary timed path. The result and ring outputs are also ANDed
-with their reset port, because the registers behind them clear only at the
-third edge after the port falls, and the outputs must be 0 from the moment it
-falls.
+the port. The bypass is built from kit cells (``INVx1_ASAP7_75t_R`` and
+``AO22x1_ASAP7_75t_R``) so that synthesis can't merge the raw reset into the
+logic behind it, where it would reach the domain's registers in functional mode
+too. No output is gated by a reset port. The result and ring outputs come
+straight from registers that the synchronised reset clears, which gives the
+output values of Interface, Resets.
+
+The synchronised pipe reset drives the partitions' ``pipe_rst_n`` pins. Each
+partition registers it at its input in five copies, so it enters and leaves
+reset one cycle after the top. This does not change the behaviour at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clears
+   * - ``reset_chan1_q``, ``reset_chan2_q``, ``reset_chan3_q``
+     - P0 enable and write enable of the memories of channel 1, 2 and 3
+   * - ``reset_corner_q``
+     - lookup valid bits from P0 to P3 and the result registers
+   * - ``reset_mask_q``
+     - valid masks, their write slot bits, and it opens their clock gates
 
 Each reset is also synchronised into the other domain, where it clears only
 that domain's end of the crossing. A reset of one domain alone therefore can't
@@ -624,10 +667,11 @@ replay or lose a write half-way, and a message that it cuts is dropped. The
 state each reset clears, and the cycles in which the ports ignore transfers
 after it, are given in Interface, Resets.
 
-The minimum reset length of 8 ring cycles (32 ns) covers one cycle of arrival
-and two synchroniser stages in each domain, and three ring cycles for the ring
-node and the ring side of the crossing to clear. That is at most 6 ring cycles
-and 3 pipe cycles, 26.6 ns at A0.
+The minimum reset length of 8 ring cycles (32 ns) covers, in the ring domain,
+one cycle of arrival, two synchroniser stages and three cycles for the ring
+node and the ring side of the crossing to clear. In the pipe domain it covers
+one cycle of arrival, two synchroniser stages and the partition's input
+register. That is at most 6 ring cycles and 4 pipe cycles, 27.5 ns at A0.
 
 Registers that need a value have a synchronous reset: valid bits along the
 pipeline, write slot bits, valid masks, boundaries, the active bank, queue and
@@ -674,6 +718,10 @@ with the tree built behind it. Their test enable is ``test_mode | scan_en``.
      - top
      - entry load
      - no
+   * - message row
+     - top
+     - data flit taken
+     - no
 
 Every gate whose registers have a reset value is also enabled while its reset
 is asserted, or the synchronous reset would never reach them. An RTL assertion
@@ -696,6 +744,13 @@ Floorplan
 Partition
 ~~~~~~~~~
 
+The outline is derived from the synthesized area at 52% utilisation, with each
+flop counted at its scan flop's size. The height is set by the memory stack,
+and the width then gives the utilisation. The figures below are those of the
+floorplan of the present netlist, whose placement gives the figures of
+part-place-2. The first synthesis gave a die of 339.984 x 298.08 um
+(part-place-1).
+
 .. list-table::
    :header-rows: 1
 
@@ -706,34 +761,46 @@ Partition
      - 49,795 um2
      - 32 x 33.25 x 46.80 um
    * - cell area
-     - about 2,400 um2
-     - 20,000 cells (estimate, replaced by the synthesized area)
-   * - core area
-     - 100,375 um2
-     - (49,795 + 2,400) um2 at 52% utilisation
-   * - core
-     - about 343 x 293 um
-     - 100,499 um2, 51.9%
+     - 2,477 um2
+     - 16,437 cells of the synthesized netlist
+   * - core height
+     - 293.76 um
+     - 6 x (46.80 + 2.16) um, one 2.16 um gap a memory row
+   * - core width
+     - 342.576 um
+     - (49,795 + 2,477) um2 / 0.52 / 293.76 um, rounded up to 0.432 um
    * - die
-     - about 347 x 297 um
-     - core and a margin of about 2 um on each side
+     - 346.896 x 298.08 um
+     - core and a margin of 2.16 um on each side
+   * - utilisation
+     - 51.9% (52.2% with taps)
+     - core of 100,635 um2
    * - channel width
-     - about 47.8 um
-     - (343 - 6 x 33.25) um over three channels
-   * - height beside the memories
-     - about 12 um
-     - 293 um less six memory rows of 46.80 um
+     - 47.69 um
+     - (342.576 - 6 x 33.25) um over three channels, 47.64 to 47.75 um on the site grid
 
-In R0 the inner corner is the south-east corner. Channel 1 is the west
-channel, channel 3 the east one, and the far edge is the north edge. In each
-column pair the west column is placed in MY and the east column in R0, so all
-pins face the channel, and the backs of adjacent pairs abut. The height
-beside the six rows of memories is spread as gaps between the rows, and the
-slice registers and channel-end registers stand in the channel mouths at the
-inner edge. The core height is a whole number of row pairs (0.54 um),
-so mirrored copies keep the row pattern. Every gap without logic, between
-memories or between a memory and an edge, is at most 12 um wide and is covered
-by placement blockage.
+The die sides are multiples of 0.432 um and 2.16 um, so the mirrored copies
+keep rows, sites and the M1 to M5 tracks in step with the top. In R0 the inner
+corner is the south-east corner. Channel 1 is the west channel, channel 3 the
+east one, and the far edge is the north edge. The north row of memories meets
+the north edge of the core, each row is followed by a 2.16 um gap, and the last
+gap is at the inner edge. In each column pair the west column is placed in MY
+and the east column in R0, so all pins face the channel.
+
+The backs of adjacent column pairs stand side by side. The floorplan puts each
+such column on the next site after its neighbour, 14 nm away, which breaks the
+spacing rules on M1 to M4 at 40 places (part-route-2, part-route-4). The
+columns must abut or leave a legal gap, and this is open. Every gap without
+logic, between memories or between a memory and an edge, is at most 12 um wide
+and is covered by placement blockage. A soft blockage beside each memory's
+address and control pins keeps room for five hold buffers a pin.
+
+During global placement the input registers, the holding registers, the match
+and mask registers, the encoder and the result registers are held in a region
+at the inner corner, below the third column pair. The memories' own P0
+registers stay free, so they are placed beside their memories. The region is
+dropped before any buffer is added, because buffers outside it would be kept
+out of it, far from what they drive (part-cts-2).
 
 All signal pins are near the inner corner. The clock, reset, key and write
 slot pins are on the south edge (M5), and the result, holding data and scan
@@ -748,36 +815,42 @@ Top
    * - Quantity
      - Figure
      - Basis
-   * - die width
-     - about 734 um
-     - 2 x 347 um of partitions and the vertical arm
-   * - die height
-     - about 654 um
-     - 2 x 297 um of partitions and the horizontal arm
-   * - aspect
-     - 1.12
-     - limit 1.0 to 1.25
-   * - horizontal arm
-     - about 60 um high, full width
-     - action memories stood upright (42.00 um) and about 18 um for the key and result buses
    * - vertical arm
-     - about 40 um wide, full height
-     - 520 header pins at each of the north and south edges, three in every 0.192 um (two on M5 at every second track, one on M7 at every third), take 33.4 um, and the arm keeps a margin on each side
+     - 40.176 um wide, full height
+     - 520 header pins at each of the north and south edges, three in every 0.192 um (two on M5, one on M7), take 33.4 um, and the arm keeps a margin on each side
+   * - horizontal arm
+     - 60.48 um high, full width
+     - action memories stood upright (42.00 um) and about 9 um above and below them for the key and result paths
+   * - die width
+     - 738.288 um
+     - 2 x 346.896 um of partitions, the vertical arm and 2 x 2.16 um of margin
+   * - die height
+     - 660.96 um
+     - 2 x 298.08 um of partitions, the horizontal arm and 2 x 2.16 um of margin
+   * - aspect
+     - 1.117
+     - limit 1.0 to 1.25
+
+The die of top-route-2 measures 738.29 x 660.96 um. With the partition of the
+first synthesis the die was 724.464 um wide (aspect 1.096).
 
 The partitions fill the four quadrants: ``u_part0`` north-west in R0,
 ``u_part1`` north-east in MY, ``u_part2`` south-west in MX and ``u_part3``
 south-east in R180. Each partition's pins and clock pin face the centre of the
-spine. The spine (67,800 um2) holds 5,618 um2 of action memories and about
-1,500 um2 of cells, so its size is set by wiring and pins, not by area.
+spine. The spine (about 68,300 um2 of core) holds 5,618 um2 of action memories
+and 2,601 um2 of cells in top-place-2, so its size is set by wiring and pins,
+not by area.
 
 The key enters the west arm, is encoded there and is fanned out at the centre,
 where the merge also stands. The action memories are placed east of the centre
-in four facing pairs, pins towards each other, with the result registers and
-the ring ports at the east end. The ring node and the ring side of the
-crossing stand at the east end. The pipe side of the write path stands at the
-centre, from where ``hold_data`` reaches all four partitions. The header bus
+in four facing pairs, pins towards each other. The result registers, the ring
+ports, the ring node and the ring side of the crossing stand at the east end.
+The pipe side of the write path stands at the centre, from where ``hold_data``
+reaches all four partitions. The header bus
 runs straight down the vertical arm with ``hdr_in[i]`` and ``hdr_out[i]`` at
-the same x position. The partitions' areas are blocked for the top's cells.
+the same x position, its two stages are held to the arm's north and south
+ends, and the nets between them are routed on M5 to M7. The partitions' areas
+are blocked for the top's cells.
 
 Layers and power
 ----------------
@@ -800,34 +873,18 @@ Layers and power
 
 M8 and M9 carry only power. The 3% static drop allowed per rail is shared out
 between the levels, since their drops add. The partition is analysed with its
-own power, fed at its M6 pins. The top is analysed from the bumps to every
-cell and pin, and loads each partition instance with that partition's own
-run's power spread over its supply pins. Its sign-off configuration names the
-partition as a hardened block, so that load is taken from the partition's run
-and the analysis fails without it. The memory loads and the bump map assumed
-are given in Integration notes, Power.
+own power, fed at its M6 pins. The top is analysed from the bumps, with each
+partition instance loaded by its own run's power over its supply pins. The
+top's sign-off configuration names the partition as a hardened block, so the
+analysis fails without that load. The memory loads and the bump map are given
+in Integration notes, Power.
 
 Budgets
 -------
 
-.. list-table:: Period
-   :header-rows: 1
-
-   * - Item
-     - A0
-     - B0
-   * - period at SS 0.63 V 100 C, 5% OCV
-     - 869.5 ps
-     - 833.3 ps
-   * - setup uncertainty
-     - 25 ps
-     - 25 ps
-   * - left for clock to output, logic, wire and setup
-     - 844.5 ps
-     - 808.3 ps
-   * - hold uncertainty (SS and FF)
-     - 8 ps
-     - 8 ps
+The period is 869.5 ps at A0 and 833.3 ps at B0, at SS 0.63 V 100 C with 5%
+OCV. Less the 25 ps of setup uncertainty, 844.5 ps and 808.3 ps are left for
+clock to output, logic, wire and setup. Hold uncertainty is 8 ps at SS and FF.
 
 .. list-table:: Stages (estimates, the memory figures rest on typical views)
    :header-rows: 1
@@ -846,9 +903,11 @@ Budgets
      - about 558 ps
 
 Without the P2 register the path from the far memory to the match register
-needs 826 ps (Design review, DR-5). The other stages are measured in the trial
-placement of the partition and the first top placement, and the figures stand
-in the run records.
+needs 826 ps (Design review, DR-5). In part-place-1, with ideal clocks at A0's
+period, the worst P2 end had 18.9 ps and the worst P3 end 53.3 ps of slack. In
+part-route-4 every path of the partition had at least 47.9 ps of slack at A0's
+period on extracted wires. Each placement run lists the 256 worst P2 and P3
+ends. The other stages are measured in the placement and routing runs.
 
 The partition's port budgets split each path across the boundary. On the way
 in, the top keeps 40% of the period for its K2 copy and the wire to the pin,
@@ -861,19 +920,31 @@ are given in Integration notes, Port budgets.
    :header-rows: 1
 
    * - Item
-     - Figure
+     - Planned
+     - As built
    * - cells, partition
-     - 20,000 (estimate, ``RULES`` set from the first synthesis)
+     - 20,000
+     - about 16,500 synthesized (16,525 in part-place-2), 28,016 placed (part-place-2), 27,458 routed (part-route-4)
    * - cells, top's own
-     - 12,000 (estimate)
-   * - starting utilisation, partition
-     - 52%
-   * - plain channels
-     - at most 12 um wide
+     - 12,000
+     - about 9,650 synthesized, 15,909 placed (top-place-2)
+   * - cells placed, whole block
+     - 92,000
+     - about 137,000 (4 x 28,016 of part-place-2 and 25,271 of top-route-2)
    * - SLVT
      - at most 32% of the cells of each level, LVT free
-   * - latency
-     - 11 of 14 cycles
+     - 3.7% (part-place-2), 14.9% (top-route-2)
+
+The planned sizes are corrected by these figures. The partition synthesizes
+below the estimate but places at about 40% above it, and the whole block at
+about 49% above 92,000. The cause is the write path into the match memories.
+Each memory has its own 256-bit write data select from the two holding
+registers (8,529 of the 16,525 cells of part-place-2), and the placer adds the
+buffers that carry the 512 holding-register bits to all 32 memories, which
+roughly doubles the count from synthesis to placement. The top's count after
+its clock tree (25,271 in top-route-2) includes 7,874 hold buffers placed on
+the partition's abstract. ``RULES`` stays at 512, the largest value allowed and
+the planned one, because synthesis came in under the estimate.
 
 SLVT is spent in A0 where paths need it, within the 32%, because B0 can change
 only a few instances (Revision B0).
@@ -883,8 +954,9 @@ Revision B0
 
 B0 is a scripted series of timing ECO rounds on the routed A0 databases of both
 levels. A round may resize cells, swap their Vt, add buffers and move cells, up
-to 6% of the instances of each level, which is about 1,200 instances of a
-partition and 720 of the top at the estimated sizes. Floorplan, pins,
+to 6% of the instances of each level. At the estimated sizes that was about
+1,200 instances of a partition and 720 of the top. At the sizes of part-route-4
+(27,458) and top-route-2 (25,271) it is about 1,650 and 1,520. Floorplan, pins,
 memories, clock tree and clock gates stay as in A0, and no flop is added, so
 the latency stays at 11 cycles. The partition is one hardened view, so an ECO
 of the partition changes all four copies alike and counts its instances once.
@@ -895,7 +967,8 @@ that also holds the frozen items. A0's RTL and scripts stay as they are, so
 make still rebuilds the A0 database, and B0 is a script on that database.
 
 The gap between the revisions is 36.2 ps. A0's flow therefore repairs setup
-with a margin towards 833.3 ps wherever that costs no function, and B0 fixes
-what remains. The number of instances on paths with less than 36.2 ps of slack
-on the routed A0 database is counted at each level against the 6% allowance
-and recorded with the A0 runs.
+with a margin of about 36 ps towards 833.3 ps wherever that costs no function,
+and B0 fixes what remains. The number of instances on paths with less than 36.2
+ps of slack on the routed A0 database is to be counted at each level against
+the 6% allowance and recorded with the A0 runs. That count has not been made
+yet.
