@@ -4,3 +4,15 @@ proc hook_place_end {} {
   set reports $::env(BUILD_DIR)/place
   report_failing_paths -format tsv -bits -slack_max 0 -file $reports/failing_paths.tsv
 }
+
+# The tree builder spends skew on timing unless it is bounded.
+proc hook_cts {} {
+  lappend ::cts_options -max_skew $::cts_max_skew
+}
+
+# Setup and hold margins are repaired once more on extracted wires, and the
+# nets that the repair touches are routed again.
+proc hook_route_end {} {
+  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file [kit_dir]/rcx_patterns.rules]
+}
