@@ -5,7 +5,7 @@ LEVELS  := tcam_part tcam_top
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
-.PHONY: all ci ci-function ci-flow ci-early clean
+.PHONY: all ci ci-function ci-flow ci-early signoff clean
 all: place
 
 include tools/tools.mk
@@ -27,6 +27,17 @@ ci-flow: tcam_part-place eqcheck-tcam_part tcam_part-check tcam_part-check-bad
 ci-early: tcam_part-place synth-tcam_top
 	$(SIGNOFF) run signoff/tcam_part.toml --early $(BUILD)/tcam_part/place/tcam_part.def
 	$(SIGNOFF) run signoff/tcam_top.toml --early $(BUILD)/tcam_top/synth/tcam_top.v
+
+# sign-off
+# Every level is built to GDS, then the sign-off command runs on the partition
+# and on the top, and the project's own checks follow. Each runs even when an
+# earlier one fails, so that one run lists every miss.
+signoff: tcam_part tcam_top
+	status=0; \
+	$(SIGNOFF) run signoff/tcam_part.toml || status=1; \
+	$(SIGNOFF) run signoff/tcam_top.toml || status=1; \
+	$(MAKE) -k signoff-own xprop || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -38,6 +38,17 @@ $(eval $(call pnr_stage,tcam_part,abstract,$(call pnr_odb,tcam_part,place),$(tca
 $(eval $(call pnr_stage,tcam_part,abstract,$(call pnr_odb,tcam_part,place) $(tcam_part_sdc),$(tcam_part_build)/abstract/tcam_part_slow.lib,CORNER=slow))
 $(eval $(call pnr_stage,tcam_part,abstract,$(call pnr_odb,tcam_part,place) $(tcam_part_sdc),$(tcam_part_build)/abstract/tcam_part_fast.lib,CORNER=fast))
 
+# Scan enable stays free from the tree on, so that shift paths get hold repair.
+$(eval $(call pnr_stage,tcam_part,cts,$(call pnr_odb,tcam_part,place) $(tcam_part_sdc),$(call pnr_odb,tcam_part,cts),SCAN_FREE=1))
+$(eval $(call pnr_stage,tcam_part,route,$(call pnr_odb,tcam_part,cts) $(tcam_part_sdc),$(call pnr_odb,tcam_part,route),SCAN_FREE=1))
+$(eval $(call pnr_stage,tcam_part,finish,$(call pnr_odb,tcam_part,route) $(FLOW_ROOT)/scripts/merge_gds.py,$(call pnr_odb,tcam_part,final),PYTHON=$(PYTHON)))
+
+# hand-off views, each corner in a session of its own
+tcam_part_corners := slow typical fast
+tcam_part_views := $(tcam_part_build)/final/tcam_part.lef $(foreach corner,$(tcam_part_corners),$(tcam_part_build)/views/tcam_part_$(corner).lib)
+$(eval $(call pnr_stage,tcam_part,views,$(call pnr_odb,tcam_part,final),$(tcam_part_build)/final/tcam_part.lef,CORNER=lef))
+$(foreach corner,$(tcam_part_corners),$(eval $(call pnr_stage,tcam_part,views,$(call pnr_odb,tcam_part,final) $(tcam_part_sdc),$(tcam_part_build)/views/tcam_part_$(corner).lib,CORNER=$(corner))))
+
 # the placed netlist, for the equivalence check
 EQ_NETLIST_tcam_part = $(tcam_part_build)/place/tcam_part.v
 $(tcam_part_build)/place/tcam_part.v: $(call pnr_odb,tcam_part,place)
@@ -47,6 +58,11 @@ tcam_part-floorplan: $(call pnr_odb,tcam_part,floorplan)
 tcam_part-pdn: $(call pnr_odb,tcam_part,pdn)
 tcam_part-place: $(call pnr_odb,tcam_part,place)
 tcam_part-abstract: $(addprefix $(tcam_part_build)/abstract/,tcam_part.lef tcam_part_slow.lib tcam_part_fast.lib)
+tcam_part-cts: $(call pnr_odb,tcam_part,cts)
+tcam_part-route: $(call pnr_odb,tcam_part,route)
+tcam_part-final: $(call pnr_odb,tcam_part,final)
+tcam_part-views: $(tcam_part_views)
+tcam_part: tcam_part-final tcam_part-views
 
 # floorplan and scan targets
 check_floorplan = $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py \
@@ -69,7 +85,8 @@ tcam_part-check-bad:
 	@grep -q '^FAIL keep-outs' $(BUILD)/floorplan_bad.log
 	@echo "the floorplan check failed the bad floorplan, as it must"
 
-.PHONY: FORCE tcam_part-floorplan tcam_part-pdn tcam_part-place tcam_part-abstract tcam_part-check tcam_part-check-bad
+.PHONY: FORCE tcam_part-floorplan tcam_part-pdn tcam_part-place tcam_part-abstract tcam_part-check tcam_part-check-bad \
+  tcam_part-cts tcam_part-route tcam_part-final tcam_part-views tcam_part
 FORCE:
 
 -include $(FLOW_ROOT)/flow/tcam_top.mk

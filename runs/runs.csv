@@ -6,3 +6,19 @@ top-route-1,tcam_top,route,-99.4,-590.5,11.4,0,0,3577.7,26416,"extracted, on the
 top-route-2,tcam_top,route,-126.7,-979.5,12.4,0,0,3409.1,25271,"extracted, on the abstract, with a buffer at every port: top's own ends +3.9 (hdr_in), 16 partition input ends fail; 7874 hold buffers"
 part-place-1,tcam_part,place,-198.0,-7502.9,,0,,2011.7,15252,"first synthesis, repair_design only: reset input gates all memory enables, shared P0 select drives 32 memories"
 part-place-2,tcam_part,place,-67.5,-692.9,,,,3365.4,28016,"per-memory P0 registers and writes decoded in the top: 13 ends from the wr_sel and key_valid inputs, no setup repair yet"
+part-cts-1,tcam_part,cts,-1515.8,-529224.9,-1548.8,,,4515.5,41346,"memories taken off the tree and hung on the nearest ungated leaf: leaves up to 356 um away, memory clocks up to 2367 ps, 8358 hold buffers"
+part-cts-2,tcam_part,cts,-241.6,-11034.4,10.2,,,3729.3,31221,"memories as tree sinks, inner-corner region kept: buffers pushed out of the region, 1089 clock pins over 60 ps at typical (worst 160 ps)"
+part-cts-3,tcam_part,cts,63.7,0,10.3,,,3456.5,28527,"region dropped before the tree: tree skew 19.5 ps, latency 358-377 ps, worst clock pin slew 34 ps at typical, 386 hold buffers"
+part-route-1,tcam_part,route,,,,0,171,,,"no layer adjustments: detailed route stalled at 171 to 455 markers, M6 shorts at the mouth of channel 3, stopped after 29 minutes"
+part-route-2,tcam_part,route,-3.7,-3.7,3.7,0,40,3952.3,29785,"adjustments M2-M3 0.3, M4-M6 0.2: detailed route 8.6 min; the 40 markers are M1-M4 spacing between macros 14 nm apart (floorplan)"
+part-place-x1,tcam_part,place,-194.7,-8289.9,,,,3529.6,31121,"trial: channel-end registers held at the southern end of channels 1 and 2; predicted first-route markers 46330 against 45865, not adopted"
+part-route-3,tcam_part,route,,,,4534/4144,,3358.1,26681,"netlist of b724dd2, adjustments 0.3/0.2 and 0.2/0.15: global route fails in channel 2 row 3, where synthesis's AND trees of channel 2 gather 12 x 242 memory outputs"
+part-place-x2,tcam_part,place,-246.4,-26163.9,,,,,,"trial: each memory's own registers held to an 8 um strip beside its pins; worst predicted cell 7432 markers against 3609, not adopted"
+part-route-4,tcam_part,route,47.9,0,2.2,0,40,3509.0,27458,"netlist of b724dd2, adjustments M2-M3 0.15, M4-M6 0.1: detailed route 2.6 min, only the 40 floorplan markers; extracted hold +2.2 ps"
+top-final-1,tcam_top,final,78.0,0,12.5,0,0,,,"routed partition views, RTL with partition writes decoded in the top: flow clean; sign-off hold -10.0 ps at FF on 156 hdr_in ends"
+top-place-3,tcam_top,place,90.1,0,,,,2657.9,16647,"routed partition views and the current RTL: every end met with B0's margin"
+top-cts-2,tcam_top,cts,31.9,0,2.5,,,3158.8,22164,"port registers repaired for hold with 30 ps uncertainty: latency 486-511 ps slow, partitions' registers 532 ps"
+top-route-3,tcam_top,route,37.3,0,10.1,0,0,3483.7,24218,"extracted: two rounds of repair on extracted wires, no router violation"
+top-final-2,tcam_top,final,36.9,0,10.1,0,0,3483.7,24218,"194831 fillers; sign-off slack, electrical and clocks pass: setup +57.7 ps, hold +9.5 ps, latency 506 ps, skew 44 ps, port skew 23 ps, clock slew 47.8 ps"
+part-final-1,tcam_part,final,59.8,0,1.8,0,40,3512.9,27518,"b724dd2, repair on extracted wires with margins 36/10 ps; sign-off timing groups pass (figures are sign-off's): skew 35.6 ps, latency 338.5 ps, port skew 27.3 ps, clock slew 34.9 ps"
+top-final-3,tcam_top,final,22.2,0,10.2,0,0,3421.7,25523,"same scripts on the partition's part-final-1 views: sign-off slack, electrical and clocks pass, setup +29.3 ps at hdr_in (under B0's 36 ps), hold +9.9 ps, latency 511 ps, skew 36.6 ps, port skew 19.1 ps"

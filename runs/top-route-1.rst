@@ -37,8 +37,9 @@ insertion delay of 250 ps (slow) and 150 ps (fast):
   at 465 to 538 ps against registers at 443 to 528 ps. Left as sinks, each got
   a leaf of its own, at 459 to 465 ps against 456 to 470 ps.
 - A hold margin of 20 ps padded 5,029 ends and stopped at the repair's buffer
-  cap, because a scan link between flops on one leaf has only 14 ps or so of
-  hold slack. A margin of 10 ps padded 2,357 ends and met everywhere.
+  cap, because a scan link between flops on one leaf has little hold slack
+  (17 ps at the median, 13 ps at least, on the tree of top-final-2). A margin
+  of 10 ps padded 2,357 ends and met everywhere.
 - With the insertion delay in the view, the partition pins were reached at
   about 242 ps and the partitions' registers at 492 ps, against the top's
   registers at 473 ps, so the tree balances against the view's insertion.

@@ -137,6 +137,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # timing-driven placement at the slow corner
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The inner corner's region served global placement. It is dropped before any
+# buffer is added, because the legaliser keeps cells outside the group, new
+# buffers among them, out of the region, far from the cells that they drive.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -89,3 +89,31 @@ set clock_layers M4-M6
 set place_density 0.70
 set ocv_derate 0.05
 set match_endpoints 256
+
+# clock tree
+# The tree is built from the register side's LVT buffers, and clock wires are
+# estimated on M5, where the tree is routed, not at the kit's mean.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set cts_max_skew 30
+
+# Setup is repaired towards the B0 period, 869.5 - 833.3 ps. Hold keeps room
+# for sign-off, which read the holding registers' inputs 8 ps worse than the
+# flow, and for the top's flat timing, which reads block hold 4 to 6 ps worse.
+set setup_margin 36
+set hold_margin 20
+
+# global route
+# The global router fills gcells up to their tracks, which is more than the
+# detailed router can fill with ease beside the memories' pin edges.
+set layer_adjustments {M2-M3 0.15 M4-M6 0.1}
+
+# finish
+# Each threshold has fillers of its own, and a gap takes those of its
+# neighbours' threshold.
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -46,9 +46,9 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $results/$stage/grid_$net.rpt
 }
 
-# Feed points for static drop: each rail has bumps on a 50 um pitch, the
-# VSS bumps offset by half a pitch, and each bump feeds the M9 straps of its
-# net under its pad at three points.
+# Each rail has bumps on a 50 um pitch, with the VSS bumps half a pitch off,
+# and each bump feeds the M9 straps of its net under its pad at three points.
+# The points are written out for the static drop analysis.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]

@@ -40,18 +40,18 @@ proc clock_source {net} {
   return ""
 }
 
-# The chains are ordered on legal places. They run up the south header arm,
-# out and back along the west and then the east half of the horizontal arm,
-# and up the north header arm, in bands that turn at each end, so that the
-# only long links follow the vertical arm.
+# The chains are ordered on legal places. Each starts at the west edge beside
+# its scan input, crosses its share of the west half of the horizontal arm in
+# columns, takes its share of the vertical arm's flops in rows, and crosses the
+# east half to end beside its scan output, so that the long links lie between
+# flops and none at a port.
 set arm_x0 [lindex [box_um [$block findInst u_part0]] 2]
 set arm_x1 [lindex [box_um [$block findInst u_part1]] 0]
 set arm_y0 [lindex [box_um [$block findInst u_part2]] 3]
 set arm_y1 [lindex [box_um [$block findInst u_part0]] 1]
 set centre_x [expr {($arm_x0 + $arm_x1) / 2.0}]
-set arm_band [expr {($arm_y1 - $arm_y0) / $arm_bands}]
 
-set flops [dict create]
+array set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock [clock_source [[$inst findITerm CLK] getNet]]
@@ -60,26 +60,44 @@ foreach inst [$block getInsts] {
   }
   lassign [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] x y
   if {$y < $arm_y0 || $y >= $arm_y1} {
-    set segment [expr {$y < $arm_y0 ? 0 : 3}]
-    set band [expr {int($y / $header_band)}]
-    set along [expr {$band % 2 ? -$x : $x}]
+    set part vertical
+    set row [expr {int($y / $header_band)}]
+    set entry [list $row [expr {$row % 2 ? -$x : $x}] $y $inst]
   } else {
-    set segment [expr {$x < $centre_x ? 1 : 2}]
-    set band [expr {min(int(($y - $arm_y0) / $arm_band), $arm_bands - 1)}]
-    set along [expr {($band % 2) == ($segment == 1) ? $x : -$x}]
+    set part [expr {$x < $centre_x ? "west" : "east"}]
+    set column [expr {int($x / $chain_column)}]
+    set entry [list $column [expr {$column % 2 ? -$y : $y}] $y $inst]
   }
-  dict lappend flops $clock [list $segment $band $along $inst]
+  lappend flops($clock,$part) $entry
+}
+
+proc in_order {entries} {
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] {lindex $entry 3}]
+}
+
+proc shares {items count} {
+  set size [llength $items]
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend result [lrange $items [expr {$index * $size / $count}] [expr {($index + 1) * $size / $count - 1}]]
+  }
+  return $result
 }
 
 set report [open $results/$stage/scan_chains.rpt w]
 set order [open $results/$stage/scan_chains.txt w]
 dict for {clock chains} $chain_clocks {
-  set members [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 [dict get $flops $clock]]]] {lindex $entry 3}]
-  set size [expr {int(ceil([llength $members] / double([llength $chains])))}]
-  set first 0
-  foreach chain $chains {
-    set links [lrange $members $first [expr {$first + $size - 1}]]
-    incr first $size
+  foreach part {west vertical east} {
+    if {![info exists flops($clock,$part)]} {
+      set flops($clock,$part) {}
+    }
+  }
+  set count [llength $chains]
+  set west [shares [lsort -real -index 2 $flops($clock,west)] $count]
+  set east [shares [lsort -real -index 2 $flops($clock,east)] $count]
+  set vertical [shares [in_order $flops($clock,vertical)] $count]
+  foreach chain $chains west_share $west vertical_share $vertical east_share $east {
+    set links [concat [in_order $west_share] $vertical_share [in_order $east_share]]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
@@ -125,20 +143,19 @@ dict for {clock chains} $chain_clocks {
 close $report
 close $order
 
+# Every port that switches gets a buffer of its own, the scan ports too, so
+# this follows the stitching.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $results/$stage/check_placement.rpt
 
 estimate_parasitics -placement
-set report $results/$stage/timing.rpt
-report_worst_slack -max > $report
-report_tns -max >> $report
-report_wns -max >> $report
-report_design_area >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+report_stage_timing $results/$stage
 
 set report [open $results/$stage/utilisation.rpt w]
 set core [$block getCoreArea]
