@@ -22,3 +22,6 @@ top-route-3,tcam_top,route,37.3,0,10.1,0,0,3483.7,24218,"extracted: two rounds o
 top-final-2,tcam_top,final,36.9,0,10.1,0,0,3483.7,24218,"194831 fillers; sign-off slack, electrical and clocks pass: setup +57.7 ps, hold +9.5 ps, latency 506 ps, skew 44 ps, port skew 23 ps, clock slew 47.8 ps"
 part-final-1,tcam_part,final,59.8,0,1.8,0,40,3512.9,27518,"b724dd2, repair on extracted wires with margins 36/10 ps; sign-off timing groups pass (figures are sign-off's): skew 35.6 ps, latency 338.5 ps, port skew 27.3 ps, clock slew 34.9 ps"
 top-final-3,tcam_top,final,22.2,0,10.2,0,0,3421.7,25523,"same scripts on the partition's part-final-1 views: sign-off slack, electrical and clocks pass, setup +29.3 ps at hdr_in (under B0's 36 ps), hold +9.9 ps, latency 511 ps, skew 36.6 ps, port skew 19.1 ps"
+top-place-4,tcam_top,place,113.1,0,,,,2770.8,16841,"on the part-final-1 views (build of top-final-3)"
+top-cts-3,tcam_top,cts,9.2,0,4.8,,,3128.2,21988,"on placement estimates; latency 545-564 ps slow, partitions' registers 569 ps"
+top-route-4,tcam_top,route,22.2,0,10.2,0,0,3421.7,25523,"extracted; only the header inputs under B0's 36 ps"

@@ -71,5 +71,6 @@ A trial global route of the top-place-2 placement, outside the flow, ended
 with no overflow after eight rounds (1,059 tracks over at first). Its tightest
 spot is at the pins of the westmost action memory, at 112% of what detailed
 routing can fill. Hold was not judged, because the clocks are ideal here. The
-four ``wr_target[2]`` ends and the partition's input budget remain open on
-the partition's side.
+four ``wr_target[2]`` ends were left to the partition's side. They went away
+once the top decoded the partitions' writes itself, as in run
+``top-place-3``, where every end met with B0's margin.

@@ -82,6 +82,8 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # no time stamps, so that the same layout gives the same file
+    save.gds2_write_timestamps = False
     save.clear_cells()
     save.add_cell(top.cell_index())
     layout.write(args.out, save)

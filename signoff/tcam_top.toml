@@ -1,4 +1,4 @@
-include = "signoff/tcam_top.limits.toml"
+include = ["signoff/tcam_top.limits.toml", "signoff/tcam_top.power.toml"]
 design = "designs/tcam_top.json"
 patience = 4
 
@@ -65,3 +65,9 @@ scheme = "other"
 from = ["pipe_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronisers are bypassed, so the tester drives the resets directly"
+
+# The supply feed points come from the grid stage, which writes them from the
+# bump map, so the committed copy must equal the one just built.
+[[rebuilt]]
+committed = "signoff/tcam_top.power.toml"
+built = "build/tcam_top/pdn/power_sources.toml"

@@ -54,6 +54,8 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set sources [open $results/$stage/power_sources.toml w]
+puts $sources "# written by flow/tcam_top/pdn.tcl from the assumed bump map"
+puts $sources {[power]}
 set count [dict create VDD 0 VSS 0]
 foreach net {VDD VSS} offset [list [expr {$bump_pitch / 2.0}] $bump_pitch] {
   set straps {}
