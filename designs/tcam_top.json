@@ -46,7 +46,7 @@
       "+test=pipe_reset",
       "+test=pipe_reset +seed=3",
       "+test=ring_reset",
-      "+test=ring_reset +seed=4",
+      "+test=tables",
       "+test=reset_crossing",
       "+test=reset_crossing +seed=2"
     ]

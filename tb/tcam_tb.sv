@@ -192,6 +192,7 @@ module tcam_tb;
   localparam int SOURCE_RANDOM = 0;
   localparam int SOURCE_UNIVERSE = 1;
   localparam int SOURCE_MIXED = 2;
+  localparam int SOURCE_LIST = 3;
 
   int key_mode = KEYS_NONE;
   int key_period = 128;
@@ -209,6 +210,7 @@ module tcam_tb;
   int window_low = 0;
   int window_high = 0;
   int window_results = 0;
+  bit [103:0] key_list [$];
 
   function automatic void set_keys(int mode, int period = 128, int percent = 50);
     key_mode = mode;
@@ -381,9 +383,14 @@ module tcam_tb;
       if ($test$plusargs("trace") && model.hypotheses() > 8)
         $display("trace pipe edge %0d: %0d hypotheses, %0d writes pending", pipe_edge, model.hypotheses(), model.pending.size());
     valid = plan_key();
+    if (key_source == SOURCE_LIST && key_list.size() == 0)
+      valid = 1'b0;
     key_valid <= valid;
-    key_data <= (valid && (key_source == SOURCE_UNIVERSE || (key_source == SOURCE_MIXED && $urandom_range(1))))
-                ? universe_key() : random_key();
+    if (valid && key_source == SOURCE_LIST)
+      key_data <= key_list.pop_front();
+    else
+      key_data <= (valid && (key_source == SOURCE_UNIVERSE || (key_source == SOURCE_MIXED && $urandom_range(1))))
+                  ? universe_key() : random_key();
     hdr_in <= random_header();
   end
 
@@ -1222,6 +1229,239 @@ module tcam_tb;
       end
   endtask
 
+  // every memory, every rule index and the range codes
+
+  // per slice, the 64 row values in a random order
+  int value_pool [16][64];
+
+  function automatic void shuffle_values();
+    int order [$];
+    for (int s = 0; s < 16; s++) begin
+      order = {};
+      for (int v = 0; v < 64; v++)
+        order.push_back(v);
+      order.shuffle();
+      foreach (order[i])
+        value_pool[s][i] = order[i];
+    end
+  endfunction
+
+  function automatic bit [103:0] slices_key(int values [16], bit [15:0] dst, bit [15:0] src);
+    bit [103:0] key = '0;
+    for (int s = 4; s < 16; s++)
+      key[6 * s + 8 +: 6] = 6'(values[s]);
+    key[31:16] = src;
+    key[15:0] = dst;
+    return key;
+  endfunction
+
+  // Half k = 2p + h of partition p decodes the rule from slices 4 to 15.
+  // Slice 4 + j selects bit j, and slice 12 + j selects it again for j below
+  // 4. Each has an all-ones row and a row of the rules with the bit set, so
+  // the key of rule r matches r and its supersets in that half only. Memories
+  // power up with any content, so every memory holds a row whose zeros alone
+  // decide some results.
+  function automatic row_t bit_row(int j);
+    row_t row = '0;
+    for (int r = 0; r < 256; r++)
+      row[r] = r[j];
+    return row;
+  endfunction
+
+  // Port slices read code 63 in region 0 and code 0 elsewhere, from bank 0
+  // boundaries at two levels with layer 0 above layer 1. The code 0 row lacks
+  // one rule, which region 1 keys drop by layer 0 alone and region 2 keys by
+  // both layers.
+  bit [15:0] level_bounds [2][2][6];
+  int excluded [8][4];
+
+  function automatic void level_boundaries();
+    int high;
+    int low;
+    for (int port = 0; port < 2; port++) begin
+      low = $urandom_range(1000, 30000);
+      high = low + $urandom_range(1000, 30000);
+      for (int i = 0; i < 6; i++) begin
+        level_bounds[port][0][i] = 16'(high + i);
+        level_bounds[port][1][i] = 16'(low + i);
+      end
+    end
+  endfunction
+
+  function automatic bit [15:0] region_port(int port, int region);
+    case (region)
+      0: return 16'($urandom_range(level_bounds[port][0][5], 65535));
+      1: return 16'($urandom_range(level_bounds[port][1][5], level_bounds[port][0][0] - 1));
+      default: return 16'($urandom_range(0, level_bounds[port][1][0] - 1));
+    endcase
+  endfunction
+
+  function automatic bit [103:0] rule_key(int k, int r, int dst_region, int src_region);
+    int values [16];
+    int twin;
+    for (int s = 4; s < 16; s++)
+      values[s] = value_pool[s][2 * k];
+    for (int j = 0; j < 8; j++)
+      if (r[j]) begin
+        // bits 0 to 3: the first slice, the second or both
+        twin = j < 4 ? $urandom_range(2) : 0;
+        if (twin != 1)
+          values[4 + j] = value_pool[4 + j][2 * k + 1];
+        if (twin != 0)
+          values[12 + j] = value_pool[12 + j][2 * k + 1];
+      end
+    return slices_key(values, region_port(0, dst_region), region_port(1, src_region));
+  endfunction
+
+  // the range key reads rows that only half 0 of partition 0 has
+  function automatic bit [103:0] range_key(bit [15:0] dst, bit [15:0] src);
+    int values [16];
+    for (int s = 4; s < 16; s++)
+      values[s] = value_pool[s][16];
+    return slices_key(values, dst, src);
+  endfunction
+
+  function automatic void ascending_bounds(output bit [15:0] bounds [6]);
+    int values [$];
+    for (int i = 0; i < 6; i++)
+      values.push_back($urandom_range(65535));
+    values.sort();
+    foreach (bounds[i])
+      bounds[i] = 16'(values[i]);
+  endfunction
+
+  // a random port, or one close to a boundary of either layer at a random scale
+  function automatic bit [15:0] range_port(bit [15:0] layer0 [6], bit [15:0] layer1 [6]);
+    int base;
+    int offset;
+    int port;
+    if ($urandom_range(2) == 0)
+      return 16'($urandom);
+    base = $urandom_range(1) ? layer1[$urandom_range(5)] : layer0[$urandom_range(5)];
+    offset = $urandom & ((1 << $urandom_range(16)) - 1);
+    port = $urandom_range(1) ? base + offset : base - 1 - offset;
+    if (port < 0)
+      port = 0;
+    if (port > 65535)
+      port = 65535;
+    return 16'(port);
+  endfunction
+
+  task automatic present_keys();
+    key_source = SOURCE_LIST;
+    while (key_list.size() > 0)
+      @(posedge pipe_clk);
+    pipe_cycles(LATENCY + 2);
+  endtask
+
+  task automatic test_tables();
+    bit [15:0] dst_layer0 [6];
+    bit [15:0] dst_layer1 [6];
+    bit [15:0] src_layer0 [6];
+    bit [15:0] src_layer1 [6];
+    int rules [$];
+    int bank;
+    row_t row;
+    start_up();
+    shuffle_values();
+
+    // clear every row, so that every action and match row is known
+    key_source = SOURCE_RANDOM;
+    set_keys(KEYS_RANDOM, 128, 50);
+    for (int v = 0; v < 256; v++)
+      clear_row(v);
+
+    // two rows in every memory, each deciding some lookups
+    level_boundaries();
+    write_bounds(0, 0, level_bounds[0][0], level_bounds[0][1]);
+    write_bounds(0, 1, level_bounds[1][0], level_bounds[1][1]);
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 4; s < 16; s++) begin
+        write_row(k / 2, s, k % 2, value_pool[s][2 * k], '1);
+        write_row(k / 2, s, k % 2, value_pool[s][2 * k + 1], bit_row(s < 12 ? s - 4 : s - 12));
+      end
+      for (int s = 0; s < 4; s++) begin
+        excluded[k][s] = $urandom_range(255);
+        if (s % 2 && excluded[k][s] == excluded[k][s - 1])
+          excluded[k][s] = excluded[k][s] ^ 1;
+        row = '1;
+        row[excluded[k][s]] = 1'b0;
+        write_row(k / 2, s, k % 2, 63, '1);
+        write_row(k / 2, s, k % 2, 0, row);
+      end
+      write_mask(k / 2, k % 2, '1);
+    end
+    for (int i = 0; i < 12; i++)
+      write_action(256 * (i % 2) + $urandom_range(255), random_data());
+    wait_quiet();
+
+    // every rule wins once, then each excluded rule with one port slice dropping it
+    for (int k = 0; k < 8; k++)
+      for (int r = 0; r < 256; r++)
+        rules.push_back(256 * k + r);
+    rules.shuffle();
+    foreach (rules[i])
+      key_list.push_back(rule_key(rules[i] / 256, rules[i] % 256, $urandom_range(2), $urandom_range(2)));
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < 4; i++) begin
+        key_list.push_back(rule_key(k, excluded[k][0], 1, 0));
+        key_list.push_back(rule_key(k, excluded[k][1], 2, 0));
+        key_list.push_back(rule_key(k, excluded[k][2], 0, 1));
+        key_list.push_back(rule_key(k, excluded[k][3], 0, 2));
+      end
+    set_keys(KEYS_PERIODIC, 16);
+    present_keys();
+
+    // random port rows for every code of both banks, read by the range key
+    key_source = SOURCE_RANDOM;
+    for (int s = 4; s < 16; s++)
+      write_row(0, s, 0, value_pool[s][16], '1);
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < 2; b++)
+        for (int ones = 0; ones < 7; ones++)
+          write_row(0, s, 0, ((1 << ones) - 1) ^ (b ? 6'b101010 : 6'b0), random_row(50));
+
+    // new boundaries for the inactive bank, then the commit
+    for (int round = 0; round < 6; round++) begin
+      ring_message m;
+      bank = round % 2 ? 0 : 1;
+      key_source = SOURCE_RANDOM;
+      ascending_bounds(dst_layer0);
+      ascending_bounds(dst_layer1);
+      ascending_bounds(src_layer0);
+      ascending_bounds(src_layer1);
+      write_bounds(bank, 0, dst_layer0, dst_layer1);
+      write_bounds(bank, 1, src_layer0, src_layer1);
+      // an idle cycle before one flit of the commit
+      m = make_message(0, 4, 16'(bank), random_data());
+      m.idle[1 + $urandom_range(16)] = 1;
+      send(m);
+      wait_quiet();
+      for (int i = 0; i < 600; i++)
+        key_list.push_back(range_key(range_port(dst_layer0, dst_layer1), range_port(src_layer0, src_layer1)));
+      present_keys();
+    end
+
+    // a pipe reset clears every mask, the boundaries and the bank
+    key_source = SOURCE_RANDOM;
+    pipe_reset_pulse(32.0 + $urandom_range(20000) / 1000.0);
+    pipe_cycles(8);
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < 16; i++)
+        key_list.push_back(rule_key(k, $urandom_range(255), 0, 0));
+    present_keys();
+    write_mask(0, 0, '1);
+    wait_quiet();
+    for (int i = 0; i < 200; i++)
+      key_list.push_back(range_key(16'($urandom), 16'($urandom)));
+    present_keys();
+    commit(1);
+    wait_quiet();
+    for (int i = 0; i < 200; i++)
+      key_list.push_back(range_key(16'($urandom), 16'($urandom)));
+    present_keys();
+  endtask
+
   // run
 
   initial begin
@@ -1252,7 +1492,7 @@ module tcam_tb;
     join_none
     fork
       begin
-        #(test_name == "write_rate" ? 150000.0 : 90000.0);
+        #(test_name == "write_rate" || test_name == "tables" ? 150000.0 : 90000.0);
         $display("BENCH FAIL watchdog expired in test %s", test_name);
         $finish;
       end
@@ -1268,6 +1508,7 @@ module tcam_tb;
       "pipe_reset": test_pipe_reset();
       "ring_reset": test_ring_reset();
       "reset_crossing": test_reset_crossing();
+      "tables": test_tables();
       default: report($sformatf("unknown test %s", test_name));
     endcase
 
