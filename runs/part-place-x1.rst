@@ -1,5 +1,5 @@
 Partition placement trial: channel-end registers at the inner edge
-=================================================================
+==================================================================
 
 Synthesis builds each bit of a channel's AND as one tree, and the placer put
 the channel-end registers halfway up their channels (``chan1_and_q`` at a

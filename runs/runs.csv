@@ -25,3 +25,4 @@ top-final-3,tcam_top,final,22.2,0,10.2,0,0,3421.7,25523,"same scripts on the par
 top-place-4,tcam_top,place,113.1,0,,,,2770.8,16841,"on the part-final-1 views (build of top-final-3)"
 top-cts-3,tcam_top,cts,9.2,0,4.8,,,3128.2,21988,"on placement estimates; latency 545-564 ps slow, partitions' registers 569 ps"
 top-route-4,tcam_top,route,22.2,0,10.2,0,0,3421.7,25523,"extracted; only the header inputs under B0's 36 ps"
+part-final-2,tcam_part,final,57.0,0,10.6,0,0,3552.4,27834,"hold margin 20 ps; whole sign-off (figures are sign-off's): layout, timing, equivalence, drc and lvs pass; bench-based checks fail on the configuration's missing fakeram_256x64 entry; router's own count 40 (macro gap)"

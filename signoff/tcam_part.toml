@@ -28,6 +28,12 @@ load_ff = 5.0
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
+# The partition is tested where it stands in the top's bench, which also
+# builds the top's action memories.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
