@@ -28,3 +28,4 @@ top-route-4,tcam_top,route,22.2,0,10.2,0,0,3421.7,25523,"extracted; only the hea
 part-final-2,tcam_part,final,57.0,0,10.6,0,0,3552.4,27834,"hold margin 20 ps; whole sign-off (figures are sign-off's): layout, timing, equivalence, drc and lvs pass; bench-based checks fail on the configuration's missing fakeram_256x64 entry; router's own count 40 (macro gap)"
 synth-1,tcam_part,synth,,,,,,,7919,"RULES 512 (448: 7,156; 384: 6,363); planned 20,000, RULES stays 512"
 synth-1,tcam_top,synth,,,,,,,9129,"top's own logic against 12,000 planned"
+part-signoff-2,tcam_part,signoff,57.0,0,10.6,0,0,3552.4,27834,"bench-based checks rerun: all pass but gatesim (RTL assertions from a random start); IR 0.65%, power 176 mW, coverage 100%"

@@ -1,0 +1,11 @@
+name,figure,value
+tcam_part,bench_hdr_bus_cycles,2
+tcam_part,bench_key_to_result_cycles,11
+tcam_part,bench_lookups_per_mcycle,992187
+tcam_part,cell_area_um2,3552.4
+tcam_part,core_area_um2,90704.9
+tcam_part,die_area_um2,103403
+tcam_part,hold_slack_ns,0.010563
+tcam_part,period_ns,0.8695
+tcam_part,power_mw,176.04
+tcam_part,setup_slack_ns,0.057019
