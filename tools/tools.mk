@@ -5,7 +5,7 @@ EQCHECK := eqcheck
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 .SECONDEXPANSION:
-.PHONY: synth bench xprop eqcheck FORCE
+.PHONY: synth bench xprop eqcheck equiv FORCE
 
 SYNTH_WORK := $(BUILD)/synth_work
 comma := ,
@@ -144,9 +144,10 @@ DROP_SCAN_OUT = perl -0777 -pe 's{^(module\b.*?;)}{my $$h = $$1; $$h =~ s/\bscan
   s{^(\s*)output\b([^;]*\bscan_out\b)}{$${1}wire$$2}mg'
 
 define eqcheck_rules
-.PHONY: eqcheck-$(1)
+.PHONY: eqcheck-$(1) equiv-$(1)
 eqcheck: eqcheck-$(1)
-eqcheck-$(1): $(BUILD)/$(1)/eqcheck/pass
+equiv: equiv-$(1)
+eqcheck-$(1) equiv-$(1): $(BUILD)/$(1)/eqcheck/pass
 
 $(BUILD)/$(1)/eqcheck/inputs.sha256: FORCE | $$$$(EQ_NETLIST_$(1)) $$$$($(1)_MACRO_LIBS)
 	$$(call stamp,$$($(1)_SOURCES) $$(EQ_NETLIST_$(1)) $$($(1)_MACRO_LIBS),$$(SLOW_LIBS) $$($(1)_OPTIONS) $$(EQ_WALL_S))
