@@ -22,7 +22,7 @@ ci-function:
 	$(SIGNOFF) run signoff/tcam_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/tcam_top.function
 	$(SIGNOFF) run signoff/tcam_part.toml --only lock,design --out $(BUILD)/ci/tcam_part.function
 
-ci-flow: tcam_part-place eqcheck-tcam_part tcam_part-check tcam_part-check-bad
+ci-flow: tcam_part-place equiv-tcam_part tcam_part-check tcam_part-check-bad
 
 ci-early: tcam_part-place synth-tcam_top
 	$(SIGNOFF) run signoff/tcam_part.toml --early $(BUILD)/tcam_part/place/tcam_part.def
