@@ -285,8 +285,8 @@ A match row sets one bit of ``wr_ram``, a table clear of a row below 64 sets
 all 32, and a clear of a higher row sets none. The P0 enable and write enable
 are cleared while the partition is in reset, so no memory pin is gated by a
 reset. A write whose slot was loaded into P0 before the partition entered reset
-is still written at P1. A slot never holds a key and a write at once, which an
-assertion checks.
+is still written at P1. A slot never holds a key and a write at once, which
+the testbench checks at the partition's ports.
 
 Holding registers and the two-cycle rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,9 +305,10 @@ the slot has passed its last use. Its paths through the selects to ``wd_in``
 and to the masks are therefore two-cycle paths. Because no edge that writes
 from a holding register also loads it, their hold check is moved back one
 cycle too (Clocks and modes), and the 8,192 ``wd_in`` pins of a partition need
-no hold buffers. Immediate assertions in ``tcam_part`` and ``tcam_part_slot``
-check the rule at every edge that writes a memory or a mask, and the write
-path checks it at the source.
+no hold buffers. The testbench checks the rule at each partition's ports,
+where the write slots and loads arrive, and the write path checks it at the
+source with assertions. The check at the ports runs on every netlist, since
+the ports remain when the partition is hardened.
 
 Ports
 ~~~~~
@@ -605,7 +606,7 @@ clock groups are set.
      - Reason
    * - multicycle, setup 2 and hold 2
      - partition holding registers (``hold0_q``, ``hold1_q``) to memory ``wd_in`` and the valid masks
-     - the two-cycle rule, checked by RTL assertions, and no edge that writes from a holding register loads it
+     - the two-cycle rule, checked by the testbench at the partition's ports, and no edge that writes from a holding register loads it
    * - multicycle, setup 2 and hold 1
      - pipe-side entries to the boundary banks and action memory ``wd_in``
      - the two-cycle rule, checked by RTL assertions, with hold at the launch edge
@@ -726,6 +727,11 @@ with the tree built behind it. Their test enable is ``test_mode | scan_en``.
 Every gate whose registers have a reset value is also enabled while its reset
 is asserted, or the synchronous reset would never reach them. An RTL assertion
 at each such gate checks that its enable is high in reset.
+
+Assertions that judge the pipeline's state run only while both the
+synchronised reset and the reset port are high. From a random power-up state
+the synchronisers' outputs are unknown for two edges while the port is already
+low, and the state behind them is not yet reset.
 
 Scan
 ----

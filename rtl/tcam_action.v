@@ -1,6 +1,7 @@
 module tcam_action (
   input pipe_clk,
   input pipe_rst_n,
+  input pipe_rst_port_n,
   input test_enable,
   input lookup_valid,
   input lookup_hit,
@@ -98,7 +99,7 @@ module tcam_action (
     action_sel_q <= write_sel[0];
 
   always @(posedge pipe_clk) begin
-    if (pipe_rst_n) begin
+    if (pipe_rst_port_n && pipe_rst_n) begin
       assert (!(action_write && hold_load[write_sel[0]]));
       assert (!(action_write_q && hold_load[action_sel_q]));
       assert (!(ram_write && lookup_valid));

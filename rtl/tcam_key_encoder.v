@@ -1,6 +1,7 @@
 module tcam_key_encoder (
   input pipe_clk,
   input pipe_rst_n,
+  input pipe_rst_port_n,
   input test_enable,
   input key_valid,
   input [103:0] key_data,
@@ -155,7 +156,7 @@ module tcam_key_encoder (
   // Two tests rather than if-else, so that an unknown reset at power-up
   // checks nothing in four-state simulation.
   always @(posedge pipe_clk) begin
-    if (pipe_rst_n) begin
+    if (pipe_rst_port_n && pipe_rst_n) begin
       assert (!(wr_issue && key_valid));
       assert (!(boundary_write && hold_load[wr_sel]));
       assert (!(boundary_write_q && hold_load[boundary_sel_q]));

@@ -1,6 +1,7 @@
 module tcam_merge (
   input pipe_clk,
   input pipe_rst_n,
+  input pipe_rst_port_n,
   input action_valid,
   input action_clear,
   input [8:0] action_addr,
@@ -93,7 +94,7 @@ module tcam_merge (
 
   // partition and slot checks
   always @(posedge pipe_clk) begin
-    if (pipe_rst_n) begin
+    if (pipe_rst_port_n && pipe_rst_n) begin
       assert (part_valid == {4{part_valid[0]}});
       assert (!(slot_valid && part_valid[0]));
       assert (part_valid[0] || part_hit == 4'd0);

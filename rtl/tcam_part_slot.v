@@ -6,7 +6,6 @@ module tcam_part_slot (
   input [5:0] key_row,
   input [5:0] write_row,
   input write_sel,
-  input [1:0] hold_load,
   input [255:0] hold0,
   input [255:0] hold1,
   output ce,
@@ -41,14 +40,8 @@ module tcam_part_slot (
   assign addr = ram_addr_q;
 
   // The holding registers reach wd_in through this select on a two-cycle
-  // path, so the selected register must not load at the write edge or the edge before.
+  // path, so the selected register must not load at the write edge or the
+  // edge before. The testbench checks this at the partition's ports.
   assign write_data = ram_sel_q ? hold1 : hold0;
-
-  always @(posedge clk) begin
-    if (!reset)
-      assert (!(write && hold_load[write_sel]));
-    if (ram_we_q)
-      assert (!hold_load[ram_sel_q]);
-  end
 
 endmodule

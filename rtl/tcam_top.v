@@ -26,6 +26,8 @@ module tcam_top (
   wire test_enable = test_mode | scan_en;
 
   // reset synchronisers
+  // The port resets also reach the assertions, which must not judge the
+  // random state of power-up before the synchronisers have flushed.
   wire pipe_reset_n;
   wire ring_reset_n;
 
@@ -59,6 +61,7 @@ module tcam_top (
     .ring_rst_n(ring_reset_n),
     .pipe_clk(pipe_clk),
     .pipe_rst_n(pipe_reset_n),
+    .pipe_rst_port_n(pipe_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
@@ -101,6 +104,7 @@ module tcam_top (
   tcam_key_encoder u_key_encoder (
     .pipe_clk(pipe_clk),
     .pipe_rst_n(pipe_reset_n),
+    .pipe_rst_port_n(pipe_rst_n),
     .test_enable(test_enable),
     .key_valid(k0_valid),
     .key_data(k0_key),
@@ -254,6 +258,7 @@ module tcam_top (
   tcam_merge u_merge (
     .pipe_clk(pipe_clk),
     .pipe_rst_n(pipe_reset_n),
+    .pipe_rst_port_n(pipe_rst_n),
     .action_valid(action_valid),
     .action_clear(action_clear),
     .action_addr(action_addr),
@@ -280,6 +285,7 @@ module tcam_top (
   tcam_action u_action (
     .pipe_clk(pipe_clk),
     .pipe_rst_n(pipe_reset_n),
+    .pipe_rst_port_n(pipe_rst_n),
     .test_enable(test_enable),
     .lookup_valid(lookup_valid),
     .lookup_hit(lookup_hit),

@@ -3,6 +3,7 @@ module tcam_write_path (
   input ring_rst_n,
   input pipe_clk,
   input pipe_rst_n,
+  input pipe_rst_port_n,
   input test_mode,
   input scan_en,
   input ring_in_valid,
@@ -109,6 +110,7 @@ module tcam_write_path (
   tcam_write_pipe_queue u_pipe_queue (
     .pipe_clk(pipe_clk),
     .pipe_rst_n(pipe_rst_n),
+    .pipe_rst_port_n(pipe_rst_port_n),
     .ring_rst_n(ring_rst_n_pipe),
     .test_enable(test_enable),
     .req_toggle(req_toggle),

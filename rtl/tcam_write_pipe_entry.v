@@ -1,6 +1,7 @@
 module tcam_write_pipe_entry (
   input pipe_clk,
   input pipe_rst_n,
+  input pipe_rst_port_n,
   input test_enable,
   input load,
   input issue,
@@ -60,9 +61,9 @@ module tcam_write_pipe_entry (
 
   // two-cycle rule
   always @(posedge pipe_clk) begin
-    if (load)
+    if (pipe_rst_port_n && load)
       assert (issue_age_q == 4'd9);
-    if (issue)
+    if (pipe_rst_port_n && issue)
       assert (load_age_q == 2'd3);
   end
 

@@ -1,6 +1,7 @@
 module tcam_write_pipe_queue (
   input pipe_clk,
   input pipe_rst_n,
+  input pipe_rst_port_n,
   input ring_rst_n,
   input test_enable,
   input [1:0] req_toggle,
@@ -101,6 +102,7 @@ module tcam_write_pipe_queue (
   tcam_write_pipe_entry u_entry0 (
     .pipe_clk(pipe_clk),
     .pipe_rst_n(pipe_rst_n),
+    .pipe_rst_port_n(pipe_rst_port_n),
     .test_enable(test_enable),
     .load(load[0]),
     .issue(wr_issue && !issue_q),
@@ -117,6 +119,7 @@ module tcam_write_pipe_queue (
   tcam_write_pipe_entry u_entry1 (
     .pipe_clk(pipe_clk),
     .pipe_rst_n(pipe_rst_n),
+    .pipe_rst_port_n(pipe_rst_port_n),
     .test_enable(test_enable),
     .load(load[1]),
     .issue(wr_issue && issue_q),

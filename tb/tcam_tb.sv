@@ -51,6 +51,67 @@ module tcam_tb;
     .scan_out       (scan_out)
   );
 
+  // partition port checks
+  // They start at the fourth pipe edge after a reset of the minimum length
+  // ends, since from a random start the reset synchronisers are unknown.
+  real pipe_reset_fall_ns = 0.0;
+  bit pipe_reset_long = 1'b0;
+  int pipe_edges_after_reset = 0;
+  wire part_checks = pipe_rst_n && pipe_reset_long && pipe_edges_after_reset >= 4;
+
+  always @(negedge pipe_rst_n)
+    pipe_reset_fall_ns = $realtime;
+
+  always @(posedge pipe_rst_n)
+    pipe_reset_long = $realtime - pipe_reset_fall_ns >= 32.0;
+
+  always @(posedge pipe_clk) begin
+    if (!pipe_rst_n)
+      pipe_edges_after_reset <= 0;
+    else if (pipe_edges_after_reset < 4)
+      pipe_edges_after_reset <= pipe_edges_after_reset + 1;
+  end
+
+  tcam_part_check u_part_check0 (
+    .pipe_clk  (pipe_clk),
+    .enable    (part_checks),
+    .key_valid (dut.u_part0.key_valid),
+    .wr_ram    (dut.u_part0.wr_ram),
+    .wr_mask   (dut.u_part0.wr_mask),
+    .wr_sel    (dut.u_part0.wr_sel),
+    .hold_load (dut.u_part0.hold_load)
+  );
+
+  tcam_part_check u_part_check1 (
+    .pipe_clk  (pipe_clk),
+    .enable    (part_checks),
+    .key_valid (dut.u_part1.key_valid),
+    .wr_ram    (dut.u_part1.wr_ram),
+    .wr_mask   (dut.u_part1.wr_mask),
+    .wr_sel    (dut.u_part1.wr_sel),
+    .hold_load (dut.u_part1.hold_load)
+  );
+
+  tcam_part_check u_part_check2 (
+    .pipe_clk  (pipe_clk),
+    .enable    (part_checks),
+    .key_valid (dut.u_part2.key_valid),
+    .wr_ram    (dut.u_part2.wr_ram),
+    .wr_mask   (dut.u_part2.wr_mask),
+    .wr_sel    (dut.u_part2.wr_sel),
+    .hold_load (dut.u_part2.hold_load)
+  );
+
+  tcam_part_check u_part_check3 (
+    .pipe_clk  (pipe_clk),
+    .enable    (part_checks),
+    .key_valid (dut.u_part3.key_valid),
+    .wr_ram    (dut.u_part3.wr_ram),
+    .wr_mask   (dut.u_part3.wr_mask),
+    .wr_sel    (dut.u_part3.wr_sel),
+    .hold_load (dut.u_part3.hold_load)
+  );
+
   // run settings
   string test_name = "workload";
   int seed = 1;
@@ -1525,6 +1586,7 @@ module tcam_tb;
         if (hdr_delay_votes[d] == hdr_checks)
           $display("FIGURE hdr_bus_cycles %0d", d);
     end
+    errors += u_part_check0.errors + u_part_check1.errors + u_part_check2.errors + u_part_check3.errors;
     if (errors == 0 && model.errors == 0)
       $display("BENCH PASS");
     else
