@@ -1,3 +1,7 @@
+package tcam_part_check_pkg;
+  int errors = 0;
+endpackage
+
 module tcam_part_check (
   input logic pipe_clk,
   input logic enable,
@@ -16,12 +20,12 @@ module tcam_part_check (
   logic ram_sel_q = 1'b0;
   logic [2:0] mask_write_q = 3'd0;
   logic [2:0] mask_sel_q = 3'd0;
-  int errors = 0;
+  string name = $sformatf("%m");
 
   function automatic void fail(string text);
-    errors++;
-    if (errors <= 10)
-      $display("MISMATCH at %0.3f ns in %m: %s", $realtime, text);
+    tcam_part_check_pkg::errors++;
+    if (tcam_part_check_pkg::errors <= 10)
+      $display("MISMATCH at %0.3f ns in %s: %s", $realtime, name, text);
   endfunction
 
   always @(posedge pipe_clk) begin

@@ -72,44 +72,16 @@ module tcam_tb;
       pipe_edges_after_reset <= pipe_edges_after_reset + 1;
   end
 
-  tcam_part_check u_part_check0 (
+  // The check is bound to the partition module, so that it finds the
+  // partitions under any instance names that a netlist gives them.
+  bind tcam_part tcam_part_check u_part_check (
     .pipe_clk  (pipe_clk),
-    .enable    (part_checks),
-    .key_valid (dut.u_part0.key_valid),
-    .wr_ram    (dut.u_part0.wr_ram),
-    .wr_mask   (dut.u_part0.wr_mask),
-    .wr_sel    (dut.u_part0.wr_sel),
-    .hold_load (dut.u_part0.hold_load)
-  );
-
-  tcam_part_check u_part_check1 (
-    .pipe_clk  (pipe_clk),
-    .enable    (part_checks),
-    .key_valid (dut.u_part1.key_valid),
-    .wr_ram    (dut.u_part1.wr_ram),
-    .wr_mask   (dut.u_part1.wr_mask),
-    .wr_sel    (dut.u_part1.wr_sel),
-    .hold_load (dut.u_part1.hold_load)
-  );
-
-  tcam_part_check u_part_check2 (
-    .pipe_clk  (pipe_clk),
-    .enable    (part_checks),
-    .key_valid (dut.u_part2.key_valid),
-    .wr_ram    (dut.u_part2.wr_ram),
-    .wr_mask   (dut.u_part2.wr_mask),
-    .wr_sel    (dut.u_part2.wr_sel),
-    .hold_load (dut.u_part2.hold_load)
-  );
-
-  tcam_part_check u_part_check3 (
-    .pipe_clk  (pipe_clk),
-    .enable    (part_checks),
-    .key_valid (dut.u_part3.key_valid),
-    .wr_ram    (dut.u_part3.wr_ram),
-    .wr_mask   (dut.u_part3.wr_mask),
-    .wr_sel    (dut.u_part3.wr_sel),
-    .hold_load (dut.u_part3.hold_load)
+    .enable    (tcam_tb.part_checks),
+    .key_valid (key_valid),
+    .wr_ram    (wr_ram),
+    .wr_mask   (wr_mask),
+    .wr_sel    (wr_sel),
+    .hold_load (hold_load)
   );
 
   // run settings
@@ -1586,7 +1558,7 @@ module tcam_tb;
         if (hdr_delay_votes[d] == hdr_checks)
           $display("FIGURE hdr_bus_cycles %0d", d);
     end
-    errors += u_part_check0.errors + u_part_check1.errors + u_part_check2.errors + u_part_check3.errors;
+    errors += tcam_part_check_pkg::errors;
     if (errors == 0 && model.errors == 0)
       $display("BENCH PASS");
     else

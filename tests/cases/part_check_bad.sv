@@ -57,7 +57,7 @@ module part_check_bad_tb;
     cycle(1'b0, 32'd0, 2'd0, 1'b0, 2'd0);
     cycle(1'b0, 32'd0, 2'd0, 1'b1, 2'd1);
     idle(4);
-    $display("PART CHECK ERRORS %0d", u_check.errors);
+    $display("PART CHECK ERRORS %0d", tcam_part_check_pkg::errors);
     $finish;
   end
 
