@@ -34,7 +34,6 @@
       "rtl/tcam_ring_node.v",
       "rtl/tcam_reset_sync.v",
       "model/tcam_model.sv",
-      "tb/tcam_part_check.sv",
       "tb/tcam_tb.sv"
     ],
     "inc": [],

@@ -32,7 +32,6 @@
     "top": "tcam_tb",
     "files": [
       "model/tcam_model.sv",
-      "tb/tcam_part_check.sv",
       "tb/tcam_tb.sv"
     ],
     "inc": [],

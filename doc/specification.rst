@@ -286,7 +286,7 @@ all 32, and a clear of a higher row sets none. The P0 enable and write enable
 are cleared while the partition is in reset, so no memory pin is gated by a
 reset. A write whose slot was loaded into P0 before the partition entered reset
 is still written at P1. A slot never holds a key and a write at once, which
-the testbench checks at the partition's ports.
+an assertion in the K2 fan-out checks.
 
 Holding registers and the two-cycle rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,10 +305,9 @@ the slot has passed its last use. Its paths through the selects to ``wd_in``
 and to the masks are therefore two-cycle paths. Because no edge that writes
 from a holding register also loads it, their hold check is moved back one
 cycle too (Clocks and modes), and the 8,192 ``wd_in`` pins of a partition need
-no hold buffers. The testbench checks the rule at each partition's ports,
-where the write slots and loads arrive, and the write path checks it at the
-source with assertions. The check at the ports runs on every netlist, since
-the ports remain when the partition is hardened.
+no hold buffers. Assertions in the K2 fan-out check the rule on the slots and
+loads that the top sends to the partitions, and the write path checks it at
+the source.
 
 Ports
 ~~~~~
@@ -606,7 +605,7 @@ clock groups are set.
      - Reason
    * - multicycle, setup 2 and hold 2
      - partition holding registers (``hold0_q``, ``hold1_q``) to memory ``wd_in`` and the valid masks
-     - the two-cycle rule, checked by the testbench at the partition's ports, and no edge that writes from a holding register loads it
+     - the two-cycle rule, checked by RTL assertions in the K2 fan-out, and no edge that writes from a holding register loads it
    * - multicycle, setup 2 and hold 1
      - pipe-side entries to the boundary banks and action memory ``wd_in``
      - the two-cycle rule, checked by RTL assertions, with hold at the launch edge

@@ -1,6 +1,7 @@
 module tcam_key_fanout (
   input pipe_clk,
   input pipe_rst_n,
+  input pipe_rst_port_n,
   input test_enable,
   input search_valid,
   input [95:0] search_key,
@@ -8,6 +9,7 @@ module tcam_key_fanout (
   input [2:0] slot_target,
   input [12:0] slot_addr,
   input slot_sel,
+  input [1:0] hold_load,
   output [3:0] part_valid,
   output [383:0] part_key,
   output [127:0] part_wr_ram,
@@ -125,6 +127,52 @@ module tcam_key_fanout (
     action_clear_q <= slot_target == TARGET_CLEAR;
     action_addr_q <= slot_addr[8:0];
     action_sel_q <= slot_sel;
+  end
+
+  // partition write rule
+  // A partition writes a memory at the second edge after it takes a slot from
+  // these registers and a valid mask at the fourth, from a holding register on
+  // a two-cycle path. That register must not load at the write edge or the
+  // edge before, and no slot holds a key and a write at once.
+  reg [3:0] part_writes;
+  reg [1:0] ram_uses;
+  reg [1:0] mask_uses;
+  integer part;
+
+  always @* begin
+    part_writes = 4'd0;
+    ram_uses = 2'd0;
+    mask_uses = 2'd0;
+    for (part = 0; part < 4; part = part + 1) begin
+      if (part_wr_ram[32*part +: 32] != 32'd0)
+        ram_uses[part_wr_sel[part]] = 1'b1;
+      if (part_wr_mask[2*part +: 2] != 2'd0)
+        mask_uses[part_wr_sel[part]] = 1'b1;
+      part_writes[part] = part_wr_ram[32*part +: 32] != 32'd0 || part_wr_mask[2*part +: 2] != 2'd0;
+    end
+  end
+
+  wire checks_on = pipe_rst_port_n && pipe_rst_n;
+  reg [1:0] ram_uses_q;
+  reg [1:0] mask_uses_1_q;
+  reg [1:0] mask_uses_2_q;
+  reg [1:0] mask_uses_3_q;
+
+  always @(posedge pipe_clk) begin
+    ram_uses_q <= checks_on ? ram_uses : 2'd0;
+    mask_uses_1_q <= checks_on ? mask_uses : 2'd0;
+    mask_uses_2_q <= mask_uses_1_q;
+    mask_uses_3_q <= mask_uses_2_q;
+  end
+
+  always @(posedge pipe_clk) begin
+    if (checks_on) begin
+      assert ((part_valid & part_writes) == 4'd0);
+      assert ((ram_uses & hold_load) == 2'd0);
+      assert ((ram_uses_q & hold_load) == 2'd0);
+      assert ((mask_uses_2_q & hold_load) == 2'd0);
+      assert ((mask_uses_3_q & hold_load) == 2'd0);
+    end
   end
 
 endmodule

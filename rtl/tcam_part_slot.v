@@ -41,7 +41,7 @@ module tcam_part_slot (
 
   // The holding registers reach wd_in through this select on a two-cycle
   // path, so the selected register must not load at the write edge or the
-  // edge before. The testbench checks this at the partition's ports.
+  // edge before, which the top checks where it sends the slots.
   assign write_data = ram_sel_q ? hold1 : hold0;
 
 endmodule

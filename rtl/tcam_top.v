@@ -138,6 +138,7 @@ module tcam_top (
   tcam_key_fanout u_key_fanout (
     .pipe_clk(pipe_clk),
     .pipe_rst_n(pipe_reset_n),
+    .pipe_rst_port_n(pipe_rst_n),
     .test_enable(test_enable),
     .search_valid(search_valid),
     .search_key(search_key),
@@ -145,6 +146,7 @@ module tcam_top (
     .slot_target(slot_target),
     .slot_addr(slot_addr),
     .slot_sel(slot_sel),
+    .hold_load(hold_load),
     .part_valid(part_key_valid),
     .part_key(part_key),
     .part_wr_ram(part_wr_ram),

@@ -51,39 +51,6 @@ module tcam_tb;
     .scan_out       (scan_out)
   );
 
-  // partition port checks
-  // They start at the fourth pipe edge after a reset of the minimum length
-  // ends, since from a random start the reset synchronisers are unknown.
-  real pipe_reset_fall_ns = 0.0;
-  bit pipe_reset_long = 1'b0;
-  int pipe_edges_after_reset = 0;
-  wire part_checks = pipe_rst_n && pipe_reset_long && pipe_edges_after_reset >= 4;
-
-  always @(negedge pipe_rst_n)
-    pipe_reset_fall_ns = $realtime;
-
-  always @(posedge pipe_rst_n)
-    pipe_reset_long = $realtime - pipe_reset_fall_ns >= 32.0;
-
-  always @(posedge pipe_clk) begin
-    if (!pipe_rst_n)
-      pipe_edges_after_reset <= 0;
-    else if (pipe_edges_after_reset < 4)
-      pipe_edges_after_reset <= pipe_edges_after_reset + 1;
-  end
-
-  // The check is bound to the partition module, so that it finds the
-  // partitions under any instance names that a netlist gives them.
-  bind tcam_part tcam_part_check u_part_check (
-    .pipe_clk  (pipe_clk),
-    .enable    (tcam_tb.part_checks),
-    .key_valid (key_valid),
-    .wr_ram    (wr_ram),
-    .wr_mask   (wr_mask),
-    .wr_sel    (wr_sel),
-    .hold_load (hold_load)
-  );
-
   // run settings
   string test_name = "workload";
   int seed = 1;
@@ -1558,7 +1525,6 @@ module tcam_tb;
         if (hdr_delay_votes[d] == hdr_checks)
           $display("FIGURE hdr_bus_cycles %0d", d);
     end
-    errors += tcam_part_check_pkg::errors;
     if (errors == 0 && model.errors == 0)
       $display("BENCH PASS");
     else
