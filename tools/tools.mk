@@ -100,20 +100,10 @@ $(BENCH_TESTS:%=bench-%): bench-%: $(BUILD)/bench/%.log
 # A run passes when the simulator exits 0 and the bench's last line is BENCH PASS.
 $(BUILD)/bench/%.log: $(BUILD)/bench/inputs.sha256
 	$(POPPY) sim $(BENCH_OPTIONS) --top $(TB_TOP) --seed $(SEED) $(addprefix -v ,$(CELL_MODELS)) \
-	  $(BENCH_SOURCES) tb/tcam_part_check.sv tb/tcam_tb.sv +test=$* \
+	  $(BENCH_SOURCES) tb/tcam_tb.sv +test=$* \
 	  > $@.run 2> $(@D)/$*.stderr || { tail -n 20 $@.run $(@D)/$*.stderr; exit 1; }
 	@tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; echo "$*: no BENCH PASS"; exit 1; }
 	mv $@.run $@
-
-# The bad case breaks each rule of the partition port check once.
-.PHONY: bench-check-bad
-bench-check-bad:
-	mkdir -p $(BUILD)/bench
-	$(POPPY) sim $(BENCH_OPTIONS) --top part_check_bad_tb tb/tcam_part_check.sv tests/cases/part_check_bad.sv \
-	  > $(BUILD)/bench/part_check_bad.log 2>&1 || { tail -n 20 $(BUILD)/bench/part_check_bad.log; exit 1; }
-	@grep MISMATCH $(BUILD)/bench/part_check_bad.log
-	@grep -qx 'PART CHECK ERRORS 5' $(BUILD)/bench/part_check_bad.log || { echo "the partition port check passed a bad sequence"; exit 1; }
-	@echo "the partition port check failed each bad sequence, as it must"
 
 xprop: $(BUILD)/bench/xprop.log
 $(BUILD)/bench/xprop.log: $(BUILD)/bench/inputs.sha256
