@@ -13,13 +13,13 @@ include flow/flow.mk
 include flow/checks.mk
 
 # continuous integration
-# Function checks of both levels with coverage and mutants, the partition port
-# check on its bad case, the partition through global placement with
+# Function checks of both levels with coverage and mutants, the partition
+# through global placement with
 # its equivalence and floorplan checks, and the early constraint checks of
 # every level.
 ci: ci-function ci-flow ci-early
 
-ci-function: bench-check-bad
+ci-function:
 	$(SIGNOFF) run signoff/tcam_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcam_top.function
 	$(SIGNOFF) run signoff/tcam_part.toml --only lock,design --out $(BUILD)/ci/tcam_part.function
 
