@@ -1257,8 +1257,9 @@ module tcam_tb;
 
   // Half k = 2p + h of partition p decodes the rule from slices 4 to 15.
   // Slice 4 + j selects bit j, and slice 12 + j selects it again for j below
-  // 4. Each has an all-ones row and a row of the rules with the bit set, so
-  // the key of rule r matches r and its supersets in that half only. Memories
+  // 4. Each has an all-ones row, a row of the rules with the bit set and one
+  // of the rules with the bit clear, so the key of rule r matches r and its
+  // supersets in that half only, or r alone. Memories
   // power up with any content, so every memory holds a row whose zeros alone
   // decide some results.
   function automatic row_t bit_row(int j);
@@ -1296,19 +1297,23 @@ module tcam_tb;
     endcase
   endfunction
 
-  function automatic bit [103:0] rule_key(int k, int r, int dst_region, int src_region);
+  // With alone set, each clear bit of r reads the row of the rules with that
+  // bit clear, so that the key matches rule r and no other.
+  function automatic bit [103:0] rule_key(int k, int r, int dst_region, int src_region, bit alone = 1'b0);
     int values [16];
     int twin;
+    int index;
     for (int s = 4; s < 16; s++)
       values[s] = value_pool[s][2 * k];
     for (int j = 0; j < 8; j++)
-      if (r[j]) begin
+      if (r[j] || alone) begin
         // bits 0 to 3: the first slice, the second or both
         twin = j < 4 ? $urandom_range(2) : 0;
+        index = r[j] ? 2 * k + 1 : 17 + k;
         if (twin != 1)
-          values[4 + j] = value_pool[4 + j][2 * k + 1];
+          values[4 + j] = value_pool[4 + j][index];
         if (twin != 0)
-          values[12 + j] = value_pool[12 + j][2 * k + 1];
+          values[12 + j] = value_pool[12 + j][index];
       end
     return slices_key(values, region_port(0, dst_region), region_port(1, src_region));
   endfunction
@@ -1362,6 +1367,7 @@ module tcam_tb;
     int rules [$];
     int bank;
     row_t row;
+    bit [103:0] key;
     start_up();
     shuffle_values();
 
@@ -1379,6 +1385,7 @@ module tcam_tb;
       for (int s = 4; s < 16; s++) begin
         write_row(k / 2, s, k % 2, value_pool[s][2 * k], '1);
         write_row(k / 2, s, k % 2, value_pool[s][2 * k + 1], bit_row(s < 12 ? s - 4 : s - 12));
+        write_row(k / 2, s, k % 2, value_pool[s][17 + k], ~bit_row(s < 12 ? s - 4 : s - 12));
       end
       for (int s = 0; s < 4; s++) begin
         excluded[k][s] = $urandom_range(255);
@@ -1410,6 +1417,20 @@ module tcam_tb;
         key_list.push_back(rule_key(k, excluded[k][3], 0, 2));
       end
     set_keys(KEYS_PERIODIC, 16);
+    present_keys();
+
+    // Every rule alone, for each node of the priority encoder. Then keys one
+    // address bit away from a written row, which read a row that differs from
+    // it in that bit alone, so that a memory that aliases them is seen.
+    foreach (rules[i])
+      key_list.push_back(rule_key(rules[i] / 256, rules[i] % 256, $urandom_range(2), $urandom_range(2), 1'b1));
+    for (int k = 0; k < 8; k++)
+      for (int s = 4; s < 16; s++)
+        for (int b = 0; b < 6; b++) begin
+          key = rule_key(k, $urandom_range(255), 0, 0, $urandom_range(1));
+          key[6 * s + 8 + b] = !key[6 * s + 8 + b];
+          key_list.push_back(key);
+        end
     present_keys();
 
     // random port rows for every code of both banks, read by the range key
