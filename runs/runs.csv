@@ -29,3 +29,4 @@ part-final-2,tcam_part,final,57.0,0,10.6,0,0,3552.4,27834,"hold margin 20 ps; wh
 synth-1,tcam_part,synth,,,,,,,7919,"RULES 512 (448: 7,156; 384: 6,363); planned 20,000, RULES stays 512"
 synth-1,tcam_top,synth,,,,,,,9129,"top's own logic against 12,000 planned"
 part-signoff-2,tcam_part,signoff,57.0,0,10.6,0,0,3552.4,27834,"bench-based checks rerun: all pass but gatesim (RTL assertions from a random start); IR 0.65%, power 176 mW, coverage 100%"
+part-signoff-3,tcam_part,signoff,57.0,0,10.6,0,0,3552.4,27834,"frozen RTL (byte-equal netlists), assertions safe from a random start: SIGNOFF PASS, gate-level 24 of 24; IR 0.65%, power 176 mW"

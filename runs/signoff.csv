@@ -5,7 +5,13 @@ tcam_part,bench_lookups_per_mcycle,992187
 tcam_part,cell_area_um2,3552.4
 tcam_part,core_area_um2,90704.9
 tcam_part,die_area_um2,103403
+tcam_part,excepted_endpoints,34904
+tcam_part,exceptions,6
 tcam_part,hold_slack_ns,0.010563
+tcam_part,multicycles,4
 tcam_part,period_ns,0.8695
 tcam_part,power_mw,176.04
 tcam_part,setup_slack_ns,0.057019
+tcam_part,synth_cells,16437
+tcam_part,timed_endpoints,28450
+tcam_part,wire_length_um,1.8363e+06
