@@ -66,6 +66,22 @@ from = ["pipe_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronisers are bypassed, so the tester drives the resets directly"
 
+# write crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_path.u_pipe_queue.ack_toggle", "u_write_path.u_ring_queue.req_toggle"]
+reason = "the request and acknowledge toggles of each queue entry cross in a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pipe_reset_sync.u_sync.sync_stage2", "u_ring_reset_sync.u_sync.sync_stage2"]
+reason = "each domain's synchronised reset enters the other domain through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_path.u_ring_queue.entry0_*", "u_write_path.u_ring_queue.entry1_*"]
+reason = "a ring-side entry is held while its request toggle crosses, and the pipe side copies it when the synchronised toggle changes"
+
 # The supply feed points come from the grid stage, which writes them from the
 # bump map, so the committed copy must equal the one just built.
 [[rebuilt]]
