@@ -4,6 +4,48 @@ source [file dirname [info script]]/settings.tcl
 open_stage route {}
 run_hook finish
 
+# unloaded cells
+# Stitching the chains leaves the tie cell that held scan_out low in the RTL
+# with no load, so every cell whose outputs drive nothing is removed.
+set block [ord::get_db_block]
+set unloaded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+      set loaded 1
+    }
+  }
+  if {$outputs > 0 && !$loaded} {
+    lappend unloaded $inst
+  }
+}
+set stream [open [file join [stage_dir final] unloaded_cells.rpt] w]
+foreach inst $unloaded {
+  puts $stream "[$inst getName] [[$inst getMaster] getName]"
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+puts $stream "[llength $unloaded] cells removed"
+close $stream
+
 # fill
 filler_placement $filler_cells
 global_connect
