@@ -7,6 +7,39 @@ set corner $::env(CORNER)
 
 if {$corner eq "lef"} {
   open_stage final {}
+
+  # supply pins in segments
+  # A level above draws this block's current at the centre of each supply pin
+  # shape in its drop analysis. Each strap is therefore given as 16 segments,
+  # which overlap by a via's width so that every crossing strap above lands
+  # wholly on one, and the current is drawn along the straps as the cells
+  # draw it. This session does not save the database.
+  set block [ord::get_db_block]
+  set segments 16
+  set overlap [dbu 1.08]
+  foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach shape $shapes {
+          lassign $shape layer x0 y0 x1 y1
+          set step [expr {($x1 - $x0) / $segments}]
+          for {set i 0} {$i < $segments} {incr i} {
+            set left [expr {max($x0, $x0 + $i * $step - $overlap / 2)}]
+            set right [expr {$i == $segments - 1 ? $x1 : min($x1, $x0 + ($i + 1) * $step + $overlap / 2)}]
+            odb::dbBox_create $bpin $layer $left $y0 $right $y1
+          }
+        }
+        $bpin setPlacementStatus FIRM
+      }
+    }
+  }
+
   write_abstract_lef -bloat_occupied_layers [stage_file final .lef]
   exit
 }
