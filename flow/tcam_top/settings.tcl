@@ -72,8 +72,10 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.40 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
 set m7_strap {width 0.544 spacing 0.960 pitch 10.80 offset 2.000}
-set m8_strap {width 1.600 spacing 3.400 pitch 10.00 offset 2.000}
-set m9_strap {width 1.600 spacing 3.400 pitch 10.00 offset 2.000}
+# M8 and M9 carry only power, so their straps stand at half the pitch of
+# M7's pair: at 10 um the arm's north end, past the last bump row, read 1.54%.
+set m8_strap {width 1.500 spacing 1.000 pitch 5.00 offset 1.000}
+set m9_strap {width 1.500 spacing 1.000 pitch 5.00 offset 1.000}
 set bump_pitch 50.0
 set bump_pad 16.0
 set m8_resistance 8.4e-3
