@@ -30,3 +30,6 @@ synth-1,tcam_part,synth,,,,,,,7919,"RULES 512 (448: 7,156; 384: 6,363); planned 
 synth-1,tcam_top,synth,,,,,,,9129,"top's own logic against 12,000 planned"
 part-signoff-2,tcam_part,signoff,57.0,0,10.6,0,0,3552.4,27834,"bench-based checks rerun: all pass but gatesim (RTL assertions from a random start); IR 0.65%, power 176 mW, coverage 100%"
 part-signoff-3,tcam_part,signoff,57.0,0,10.6,0,0,3552.4,27834,"frozen RTL (byte-equal netlists), assertions safe from a random start: SIGNOFF PASS, gate-level 24 of 24; IR 0.65%, power 176 mW"
+top-signoff-1,tcam_top,signoff,29.3,0,9.9,0,0,3421.7,25523,"first whole sign-off of top-final-3: 28 pass; crossings (write crossing unlisted) and IR drop (6.58% VDD, partitions' current drawn at their straps' centres) fail"
+part-final-3,tcam_part,final,57.0,0,10.6,0,0,3552.4,27833,"final stage again: the tie cell left without a load by the scan stitching removed; LEF straps in 16 segments"
+top-final-4,tcam_top,final,35.4,0,10.2,0,0,,,"M8 and M9 straps at 5 um (1.5 um wide); on the part-final-3 views; router clean; hand drop analysis 1.29%"
