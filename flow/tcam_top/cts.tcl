@@ -29,6 +29,7 @@ set_clock_uncertainty -hold $port_hold_uncertainty $port_clocks
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports
 unset_clock_uncertainty -hold $port_clocks
 detailed_placement
 check_placement -verbose -report_file_name $results/$stage/check_placement.rpt

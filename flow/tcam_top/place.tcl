@@ -150,6 +150,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_ports
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $results/$stage/check_placement.rpt

@@ -24,6 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports
 detailed_placement
 check_placement -verbose -report_file_name $results/$stage/check_placement.rpt
 global_route -end_incremental

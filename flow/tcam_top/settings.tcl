@@ -109,6 +109,7 @@ set setup_margin [expr {max(0.0, [setting PIPE_PERIOD_PS 869.5] - 833.3)}]
 # estimated on M5, where it is routed, not at the kit's mean.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
+set port_buffer BUFx3_ASAP7_75t_L
 set clock_wire_layer M5
 set cts_max_skew 30
 set cts_max_slew 60
@@ -171,6 +172,27 @@ proc port_register_clocks {} {
     lappend registers $cell
   }
   return [get_pins -of_objects $registers -filter "is_register_clock == 1"]
+}
+
+# Every signal port keeps a buffer of its own. Setup repair can rebuffer a
+# port's net from the port itself, which once left ring_in_data[12] with two
+# loads, so a port net with more than one load, or with a load that is not a
+# buffer, gets a buffer next to the port again after each repair.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    if {[lsearch -exact {pipe_clk ring_clk} [$bterm getName]] >= 0} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match BUF* [$master getName]]} continue
+    insert_buffer -buffer_cell $::port_buffer -net [$net getName] -buffer_name port_buffer
+    incr count
+  }
+  puts "buffer_bare_ports: $count ports buffered again"
 }
 
 proc box_um {inst} {
