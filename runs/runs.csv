@@ -33,3 +33,5 @@ part-signoff-3,tcam_part,signoff,57.0,0,10.6,0,0,3552.4,27834,"frozen RTL (byte-
 top-signoff-1,tcam_top,signoff,29.3,0,9.9,0,0,3421.7,25523,"first whole sign-off of top-final-3: 28 pass; crossings (write crossing unlisted) and IR drop (6.58% VDD, partitions' current drawn at their straps' centres) fail"
 part-final-3,tcam_part,final,57.0,0,10.6,0,0,3552.4,27833,"final stage again: the tie cell left without a load by the scan stitching removed; LEF straps in 16 segments"
 top-final-4,tcam_top,final,35.4,0,10.2,0,0,,,"M8 and M9 straps at 5 um (1.5 um wide); on the part-final-3 views; router clean; hand drop analysis 1.29%"
+part-signoff-4,tcam_part,signoff,57.0,0,10.6,0,0,3552.4,27833,"part-final-3 (tie cell removed): SIGNOFF PASS; mutants 29 of 30 and 19 of 20; flat timing with top-final-5 passes (setup +34.1 ps, hold +11.1 ps)"
+top-final-5,tcam_top,final,25.8,0,11.6,0,0,,25877,"ports buffered again after each repair (two after placement): every input on one buffer; router clean"

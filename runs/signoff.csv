@@ -2,7 +2,7 @@ name,figure,value
 tcam_part,bench_hdr_bus_cycles,2
 tcam_part,bench_key_to_result_cycles,11
 tcam_part,bench_lookups_per_mcycle,992187
-tcam_part,cell_area_um2,3552.4
+tcam_part,cell_area_um2,3552.36
 tcam_part,core_area_um2,90704.9
 tcam_part,die_area_um2,103403
 tcam_part,excepted_endpoints,34904
