@@ -203,7 +203,10 @@ Power
 
 The static drop is at most 3% per rail, shared as 1.5% to the top and 1.5% to
 the partitions. The top's analysis feeds the M8 and M9 mesh at the bumps and
-loads each partition with its own run's power.
+loads each partition with its own run's power. The partition's LEF gives
+each supply strap as 16 overlapping segments of the same metal, so that an
+analysis which draws a block's current at the centre of each pin shape
+spreads it along the strap.
 
 The bump map is not yet given, so the analysis assumes VDD bumps on a 50 um
 pitch and VSS bumps on the same pitch offset by half of it in both directions,

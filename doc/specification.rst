@@ -876,10 +876,16 @@ Layers and power
      - M7 straps on the partitions' M6 pins, mesh on M8 and M9 fed at the bumps
      - 1.5%
 
-M8 and M9 carry only power. The 3% static drop allowed per rail is shared out
+M8 and M9 carry only power, in 1.5 um straps on a 5 um pitch for each rail
+pair, which is the layers' wide-metal spacing of 1.0 um. The top's M7 straps
+are 0.544 um wide on a 10.8 um pitch, since M7 also carries the top's
+signals. The 3% static drop allowed per rail is shared out
 between the levels, since their drops add. The partition is analysed with its
 own power, fed at its M6 pins. The top is analysed from the bumps, with each
-partition instance loaded by its own run's power over its supply pins. The
+partition instance loaded by its own run's power over its supply pins. That
+analysis draws a block's current at the centre of each pin shape, so the
+partition's LEF gives each M6 strap as 16 overlapping segments, which draw
+it along the strap as the cells do. The
 top's sign-off configuration names the partition as a hardened block, so the
 analysis fails without that load. The memory loads and the bump map are given
 in Integration notes, Power.
