@@ -18,17 +18,17 @@ tcam_part,wire_length_um,1.8363e+06
 tcam_top,bench_hdr_bus_cycles,2
 tcam_top,bench_key_to_result_cycles,11
 tcam_top,bench_lookups_per_mcycle,992187
-tcam_top,cell_area_um2,3421.68
+tcam_top,cell_area_um2,3510.25
 tcam_top,core_area_um2,481953
 tcam_top,die_area_um2,487979
-tcam_top,excepted_endpoints,10800
+tcam_top,excepted_endpoints,10796
 tcam_top,exceptions,14
-tcam_top,hold_slack_ns,0.009914
+tcam_top,hold_slack_ns,0.011048
 tcam_top,max_delays_ns,14.8695
 tcam_top,multicycles,3
 tcam_top,period_ns,0.8695
-tcam_top,power_mw,764.211
-tcam_top,setup_slack_ns,0.029262
+tcam_top,power_mw,60.1084
+tcam_top,setup_slack_ns,0.036021
 tcam_top,synth_cells,9638
 tcam_top,timed_endpoints,23812
-tcam_top,wire_length_um,663997
+tcam_top,wire_length_um,662843
