@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 346.896 x 298.080 um
+[[goal]]
+figure = "die_area_um2"
+min = 103400
+max = 103405

@@ -84,3 +84,9 @@ max = 14
 figure = "bench_hdr_bus_cycles"
 min = 2
 max = 2
+
+# outline at RTL freeze: 738.288 x 660.960 um
+[[goal]]
+figure = "die_area_um2"
+min = 487975
+max = 487985
