@@ -5,7 +5,7 @@ EQCHECK := eqcheck
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 .SECONDEXPANSION:
-.PHONY: synth bench xprop eqcheck equiv FORCE
+.PHONY: synth bench xprop xprop-bad eqcheck equiv FORCE
 
 SYNTH_WORK := $(BUILD)/synth_work
 comma := ,
@@ -105,12 +105,32 @@ $(BUILD)/bench/%.log: $(BUILD)/bench/inputs.sha256
 	@tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; echo "$*: no BENCH PASS"; exit 1; }
 	mv $@.run $@
 
+# four-state test
+# $(call xprop_sim,SOURCES,LOG,STDERR)
+xprop_sim = $(POPPY) sim $(BENCH_OPTIONS) --top $(XPROP_TOP) --seed $(SEED) $(addprefix -v ,$(CELL_MODELS)) \
+  $(1) tb/tcam_xprop_tb.sv > $(2) 2> $(3)
+
 xprop: $(BUILD)/bench/xprop.log
 $(BUILD)/bench/xprop.log: $(BUILD)/bench/inputs.sha256
-	$(POPPY) sim $(BENCH_OPTIONS) --top $(XPROP_TOP) --seed $(SEED) $(addprefix -v ,$(CELL_MODELS)) \
-	  $(BENCH_SOURCES) tb/tcam_xprop_tb.sv \
-	  > $@.run 2> $(@D)/xprop.stderr || { tail -n 20 $@.run $(@D)/xprop.stderr; exit 1; }
+	$(call xprop_sim,$(BENCH_SOURCES),$@.run,$(@D)/xprop.stderr) \
+	  || { tail -n 20 $@.run $(@D)/xprop.stderr; exit 1; }
 	mv $@.run $@
+
+# The bad case replaces the result register with one that leaves res_valid out
+# of reset: the test must fail and name res_valid alone.
+XPROP_BAD_SOURCES = $(filter-out rtl/tcam_result.v,$(BENCH_SOURCES)) tests/cases/xprop_bad_result.v
+XPROP_BAD_LOG = $(BUILD)/bench/xprop_bad.log
+
+xprop-bad:
+	@mkdir -p $(BUILD)/bench
+	@if $(call xprop_sim,$(XPROP_BAD_SOURCES),$(XPROP_BAD_LOG),$(BUILD)/bench/xprop_bad.stderr); then \
+	  tail -n 2 $(XPROP_BAD_LOG); echo "the four-state test passed a bad input"; exit 1; fi
+	@grep -m 1 'unknown result outputs' $(XPROP_BAD_LOG) \
+	  || { tail -n 5 $(XPROP_BAD_LOG); echo "the four-state test passed an unknown res_valid"; exit 1; }
+	@grep -q 'unknown result outputs at .*: valid x hit 0 index 000 action 0*$$' $(XPROP_BAD_LOG) \
+	  || { echo "the four-state test should name res_valid alone"; exit 1; }
+	@tail -n 1 $(XPROP_BAD_LOG) | grep -qx 'XPROP FAIL' || { tail -n 2 $(XPROP_BAD_LOG); echo "no XPROP FAIL"; exit 1; }
+	@echo "the four-state test failed the bad result register, as it must"
 
 # scan shift
 # flow/checks.mk writes each level's bench from its traced chains and names
