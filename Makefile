@@ -5,7 +5,7 @@ LEVELS  := tcam_part tcam_top
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
-.PHONY: all ci ci-function ci-flow ci-early signoff clean
+.PHONY: all ci ci-function ci-flow ci-early ci-bad signoff clean picture
 all: place
 
 include tools/tools.mk
@@ -14,10 +14,10 @@ include flow/checks.mk
 
 # continuous integration
 # Function checks of both levels with coverage and mutants, the partition
-# through global placement with
-# its equivalence and floorplan checks, and the early constraint checks of
-# every level.
-ci: ci-function ci-flow ci-early
+# through global placement with its equivalence and floorplan checks, the
+# early constraint checks of every level, and the bad cases of the project's
+# own checks.
+ci: ci-function ci-flow ci-early ci-bad
 
 ci-function:
 	$(SIGNOFF) run signoff/tcam_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcam_top.function
@@ -28,6 +28,9 @@ ci-flow: tcam_part-place equiv-tcam_part tcam_part-check tcam_part-check-bad
 ci-early: tcam_part-place synth-tcam_top
 	$(SIGNOFF) run signoff/tcam_part.toml --early $(BUILD)/tcam_part/place/tcam_part.def
 	$(SIGNOFF) run signoff/tcam_top.toml --early $(BUILD)/tcam_top/synth/tcam_top.v
+
+# Each check must fail its own bad case. These need no layout and take seconds.
+ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad
 
 # sign-off
 # Every level is built to GDS, then the sign-off command runs on the partition
@@ -42,3 +45,14 @@ signoff: tcam_part tcam_top
 
 clean:
 	rm -rf $(BUILD)/*
+
+# floorplan picture
+# The README's picture, drawn from the final DEFs by the open viewer's Python
+# module.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+picture: $(BUILD)/picture/floorplan.png
+$(BUILD)/picture/floorplan.png: $(BUILD)/tcam_top/final/tcam_top.def $(BUILD)/tcam_part/final/tcam_part.def \
+  $(FLOW_ROOT)/scripts/floorplan_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) $(FLOW_ROOT)/scripts/floorplan_picture.py --top-def $(BUILD)/tcam_top/final/tcam_top.def \
+	  --part-def $(BUILD)/tcam_part/final/tcam_part.def --lef-dir $(KIT_DIR)/lef --png $@

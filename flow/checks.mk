@@ -12,8 +12,8 @@ FINAL_SPEF_tcam_top ?= $(SIGNOFF_OUT)/tcam_top/parasitics/CORNER.spef
 FINAL_DEF_tcam_part ?=
 FINAL_DEF_tcam_top ?=
 
-.PHONY: signoff-own scan-shift scan-shift-bad flat-timing check-targets
-signoff-own: scan-shift scan-shift-bad flat-timing check-targets
+.PHONY: signoff-own scan-shift scan-shift-bad flat-timing flat-timing-bad check-targets check-targets-bad
+signoff-own: scan-shift scan-shift-bad flat-timing flat-timing-bad check-targets check-targets-bad xprop-bad
 
 # cell models
 # The kit models its RVT cells alone. The LVT and SLVT models are copies with
@@ -92,9 +92,47 @@ $(CHECKS_DIR)/flat_timing/%.rpt: $(CHECKS_DIR)/flat_timing/inputs.sha256
 	@tail -n 1 $@.run | grep -qx 'FLAT PASS' || { tail -n 6 $(@D)/$*.log; exit 1; }
 	@mv $@.run $@
 
+# The bad case links four partitions of two flops under a small top in which
+# one path from the top into u_part0 is too long for the pipe period and one
+# from u_part1 misses hold: the check must fail setup and hold, one endpoint
+# each, at func SS.
+FLAT_CASE := $(FLOW_ROOT)/tests/cases/flat_timing_bad
+FLAT_CASE_DIR := $(CHECKS_DIR)/flat_timing_bad
+
+flat-timing-bad:
+	@mkdir -p $(FLAT_CASE_DIR)
+	@if env MODE=func CORNER=SS REPORT=$(FLAT_CASE_DIR)/func_SS.rpt \
+	  PART_NETLIST=$(FLAT_CASE)/tcam_part.v TOP_NETLIST=$(FLAT_CASE)/tcam_top.v \
+	  PART_SPEF=$(FLAT_CASE)/tcam_part.spef TOP_SPEF=$(FLAT_CASE)/tcam_top.spef SDC=$(FLAT_CASE)/func.sdc \
+	  LIBRARY_DIR=$(KIT_DIR)/lib/NLDM timeout 300 $(FLAT_TIMER) $(FLOW_ROOT)/scripts/flat_timing.tcl \
+	  > $(FLAT_CASE_DIR)/func_SS.log 2>&1; then \
+	  tail -n 6 $(FLAT_CASE_DIR)/func_SS.log; echo "the flat timing check passed a bad input"; exit 1; fi
+	@grep '^FAIL' $(FLAT_CASE_DIR)/func_SS.log || { tail -n 6 $(FLAT_CASE_DIR)/func_SS.log; exit 1; }
+	@grep -q '^FAIL setup: .*, 1 endpoints below zero$$' $(FLAT_CASE_DIR)/func_SS.log \
+	  || { echo "the flat timing check passed the long path"; exit 1; }
+	@grep -q '^FAIL hold: .*, 1 endpoints below zero$$' $(FLAT_CASE_DIR)/func_SS.log \
+	  || { echo "the flat timing check passed the hold miss"; exit 1; }
+	@echo "the flat timing check failed the bad case, as it must"
+
 # targets that sign-off does not measure
 check-targets:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) $(FLOW_ROOT)/scripts/check_targets.py --root $(FLOW_ROOT) --lef-dir $(KIT_DIR)/lef \
 	  $(if $(FINAL_DEF_tcam_part),--part-def $(FINAL_DEF_tcam_part)) $(if $(FINAL_DEF_tcam_top),--top-def $(FINAL_DEF_tcam_top)) \
 	  > $(CHECKS_DIR)/targets.log; status=$$?; cat $(CHECKS_DIR)/targets.log; exit $$status
+
+# The bad case's top is 1.5 times as wide as it is high and has two SLVT cells
+# of five: the check must exit 1 and name both.
+TARGETS_CASE := $(FLOW_ROOT)/tests/cases/targets_bad
+
+check-targets-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) $(FLOW_ROOT)/scripts/check_targets.py --root $(FLOW_ROOT) --lef-dir $(KIT_DIR)/lef \
+	  --part-def $(TARGETS_CASE)/tcam_part.def --top-def $(TARGETS_CASE)/tcam_top.def \
+	  > $(CHECKS_DIR)/targets_bad.log; status=$$?; grep '^FAIL' $(CHECKS_DIR)/targets_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "the target check passed a bad input"; exit 1; fi
+	@grep -q '^FAIL outline aspect: .*, 1.500, ' $(CHECKS_DIR)/targets_bad.log \
+	  || { echo "the target check passed the wide outline"; exit 1; }
+	@grep -q '^FAIL SLVT share tcam_top: 2 of 5 cells' $(CHECKS_DIR)/targets_bad.log \
+	  || { echo "the target check passed the SLVT share"; exit 1; }
+	@echo "the target check failed the bad outline and threshold mix, as it must"

@@ -23,7 +23,7 @@ set part_netlist [setting PART_NETLIST $signoff_out/tcam_part/layout/final.v]
 set top_netlist [setting TOP_NETLIST $signoff_out/tcam_top/layout/final.v]
 set part_spef [string map [list CORNER $corner] [setting PART_SPEF $signoff_out/tcam_part/parasitics/CORNER.spef]]
 set top_spef [string map [list CORNER $corner] [setting TOP_SPEF $signoff_out/tcam_top/parasitics/CORNER.spef]]
-set sdc constraints/tcam_top.$mode.sdc
+set sdc [setting SDC constraints/tcam_top.$mode.sdc]
 set library_dir [setting LIBRARY_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
 set failed 0
 
