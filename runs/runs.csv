@@ -36,3 +36,5 @@ top-final-4,tcam_top,final,35.4,0,10.2,0,0,,,"M8 and M9 straps at 5 um (1.5 um w
 part-signoff-4,tcam_part,signoff,57.0,0,10.6,0,0,3552.4,27833,"part-final-3 (tie cell removed): SIGNOFF PASS; mutants 29 of 30 and 19 of 20; flat timing with top-final-5 passes (setup +34.1 ps, hold +11.1 ps)"
 top-final-5,tcam_top,final,25.8,0,11.6,0,0,,25877,"ports buffered again after each repair (two after placement): every input on one buffer; router clean"
 top-signoff-3,tcam_top,signoff,36.0,0,11.0,0,0,3510.3,25877,"top-final-5: 29 pass; levels fails (started before the partition run ended; passes alone); power and IR read without the partitions"
+part-route-5,tcam_part,route,41.8,0,20.0,0,0,,,"back-to-back memory columns 122 nm apart (M4 wide-metal spacing from the LEF): router markers 40 -> 0; congested gcells 140 and 254 before and after repair (94 and 120 before the change), all cleared by the detailed router"
+top-final-6,tcam_top,final,40.6,0,10.6,0,0,,,"on the part-route-5 layout's views; router clean"

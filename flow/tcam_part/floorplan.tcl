@@ -94,6 +94,17 @@ proc on_site {value direction} {
   set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
   return [expr {$::core_x0 + $steps * $::site_width}]
 }
+# Back-to-back columns stand apart by the widest spacing that the tech asks
+# between the memories' obstructions, which are wide metal on every layer
+# that they block.
+set macro_spacing 0.0
+foreach box [$macro getObstructions] {
+  set layer [$box getTechLayer]
+  set width [expr {min([$box getDX], [$box getDY])}]
+  set length [expr {max([$box getDX], [$box getDY])}]
+  set macro_spacing [expr {max($macro_spacing, [microns [$layer getSpacing $width $length]])}]
+}
+
 set column_x {}
 set x $core_x0
 for {set pair 0} {$pair < 3} {incr pair} {
@@ -104,7 +115,7 @@ for {set pair 0} {$pair < 3} {incr pair} {
     set east [on_site [expr {$core_x1 - $macro_width}] down]
   }
   lappend column_x $east
-  set x [on_site [expr {$east + $macro_width}] up]
+  set x [on_site [expr {$east + $macro_width + $macro_spacing}] up]
 }
 
 # macro rows, north to south
@@ -514,6 +525,7 @@ puts $stream [format "  core height         6 x (%.2f + %.2f), to %.2f: %.2f um"
 puts $stream [format "  core width          %.1f / %.2f, to %.3f: %.3f um" $core_needed $core_height $die_step_x $core_width]
 puts $stream [format "  die                 %.3f x %.2f um, margin %.2f um" $die_width $die_height $die_margin]
 puts $stream [format "  channel             (%.3f - 6 x %.2f) / 3 = %.2f um" $core_width $macro_width $channel_width]
+puts $stream [format "  back-to-back        at least %.3f um apart (obstruction spacing)" $macro_spacing]
 puts $stream [format "  utilisation         %.2f%% with taps and endcaps" [expr {100 * $all_area / $core_area}]]
 puts $stream "channels"
 for {set pair 0} {$pair < 3} {incr pair} {
