@@ -45,3 +45,18 @@ proc hook_final {} {
     error "$violations router violations after fill, see $markers"
   }
 }
+
+# ECO rounds
+# Setup repair copies no register and moves no start cell, because B0 adds no
+# flop and keeps the clock tree. Hold repair pads only the ends that miss its
+# margin, since A0 already meets hold at sign-off.
+proc hook_eco_repair {} {
+  lappend ::eco_setup_options -skip_cell_moves -copy_registers off
+  lappend ::eco_hold_options -hold_missed_only
+}
+
+proc hook_eco_route_end {} {
+  repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+  detailed_route -check_only -output_drc $::results/$::round/drc.rpt
+}
