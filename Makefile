@@ -11,6 +11,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # continuous integration
 # Function checks of both levels with coverage and mutants, the partition
@@ -33,14 +34,28 @@ ci-early: tcam_part-place synth-tcam_top
 ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad
 
 # sign-off
-# Every level is built to GDS, then the sign-off command runs on the partition
-# and on the top, and the project's own checks follow. Each runs even when an
-# earlier one fails, so that one run lists every miss.
+# Every level of A0 is built to GDS, the sign-off command runs on the
+# partition and on the top, and the project's own checks follow. B0's rounds
+# then start from A0's routed databases and sign-off's parasitics, and B0 is
+# judged in the same way. Each step runs even when an earlier one fails, so
+# that one run lists every miss.
+B0_CHECKS = SIGNOFF_OUT=$(BUILD)/signoff CHECKS_DIR=$(BUILD)/checks_b0 PIPE_PERIOD_PS=$(B0_PERIOD_PS) \
+  FINAL_NETLIST_tcam_part=$(BUILD)/signoff/tcam_part.b0/layout/final.v \
+  FINAL_NETLIST_tcam_top=$(BUILD)/signoff/tcam_top.b0/layout/final.v \
+  FINAL_SPEF_tcam_part=$(BUILD)/signoff/tcam_part.b0/parasitics/CORNER.spef \
+  FINAL_SPEF_tcam_top=$(BUILD)/signoff/tcam_top.b0/parasitics/CORNER.spef \
+  FINAL_DEF_tcam_part=$(B0_BUILD)/tcam_part/final/tcam_part.def \
+  FINAL_DEF_tcam_top=$(B0_BUILD)/tcam_top/final/tcam_top.def
+
 signoff: tcam_part tcam_top
 	status=0; \
-	$(SIGNOFF) run signoff/tcam_part.toml || status=1; \
-	$(SIGNOFF) run signoff/tcam_top.toml || status=1; \
+	$(SIGNOFF) run signoff/tcam_part.toml --record || status=1; \
+	$(SIGNOFF) run signoff/tcam_top.toml --record || status=1; \
 	$(MAKE) -k signoff-own xprop || status=1; \
+	$(MAKE) b0 || status=1; \
+	$(SIGNOFF) run signoff/tcam_part.b0.toml --record || status=1; \
+	$(SIGNOFF) run signoff/tcam_top.b0.toml --record || status=1; \
+	$(MAKE) -k scan-shift flat-timing check-targets $(B0_CHECKS) || status=1; \
 	exit $$status
 
 clean:
