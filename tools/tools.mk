@@ -5,7 +5,7 @@ EQCHECK := eqcheck
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 .SECONDEXPANSION:
-.PHONY: synth bench xprop xprop-bad eqcheck equiv FORCE
+.PHONY: synth bench xprop xprop-bad eqcheck eqcheck-b0 equiv FORCE
 
 SYNTH_WORK := $(BUILD)/synth_work
 comma := ,
@@ -202,3 +202,46 @@ $(BUILD)/$(1)/eqcheck/pass: $(BUILD)/$(1)/eqcheck/inputs.sha256
 	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+
+# equivalence of each B0 round with the frozen A0 netlist
+# The reference is A0's routed netlist, with the partition a black box at the
+# top, declared by its ports alone. The scan chains are compared too, since B0
+# keeps them.
+PART_STUB = perl -ne 'print if /^module/../\);\s*$$/ or /^\s*(input|output)\b/; END { print "endmodule\n" }'
+define eqcheck_b0_rules
+.PHONY: eqcheck-b0-$(1)
+eqcheck-b0: eqcheck-b0-$(1)
+eqcheck-b0-$(1): $(BUILD)/b0/$(1)/eqcheck/pass
+
+$(BUILD)/b0/$(1)/eqcheck/inputs.sha256: FORCE
+	$$(call stamp,$(BUILD)/$(1)/final/$(1).v $(BUILD)/b0/$(1)/final/$(1).v $$($(1)_MACRO_LIBS),$$(SLOW_LIBS) $$(EQ_WALL_S))
+
+$(BUILD)/b0/$(1)/eqcheck/pass: $(BUILD)/b0/$(1)/eqcheck/inputs.sha256
+	rm -rf $$(@D)/run $$@
+	mkdir -p $$(@D)/run/in
+	@$$(if $$(filter tcam_top,$(1)),$$(PART_STUB) $(BUILD)/tcam_part/final/tcam_part.v > $$(@D)/run/tcam_part_box.v)
+	@$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)) \
+	  $$(if $$(filter tcam_top,$(1)),--blackbox tcam_part $$(@D)/run/tcam_part_box.v) \
+	  --findings $$(@D)/run/in/ref.findings -o $$(@D)/run/in/ref.v $(BUILD)/$(1)/final/$(1).v > $$(@D)/run/ref.log 2>&1 \
+	  || { tail -5 $$(@D)/run/ref.log; exit 1; }
+	@cp $(BUILD)/b0/$(1)/final/$(1).v $$(@D)/run/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $$(SLOW_LIBS) $$($(1)_MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$$(subst $$(space),$$(comma) ,$$($(1)_CLOCKS))]"; \
+	  $$(if $$(word 2,$$($(1)_CLOCKS)),echo "control_rule: off";) \
+	  echo "threads: $$(THREADS)"; \
+	  echo "budget_wall_s: $$(EQ_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $$(@D)/run/job.yaml
+	cd $$(@D)/run && cd -P . && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	tail -n 1 $$(@D)/run/run.log
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_b0_rules,$(level))))
