@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # continuous integration
 # Function checks of both levels with coverage and mutants, the partition
