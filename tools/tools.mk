@@ -5,7 +5,7 @@ EQCHECK := eqcheck
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 .SECONDEXPANSION:
-.PHONY: synth bench xprop xprop-bad eqcheck eqcheck-b0 equiv FORCE
+.PHONY: synth bench xprop xprop-bad eqcheck eqcheck-b0 eqcheck-b0-bad equiv FORCE
 
 SYNTH_WORK := $(BUILD)/synth_work
 comma := ,
@@ -245,3 +245,19 @@ $(BUILD)/b0/$(1)/eqcheck/pass: $(BUILD)/b0/$(1)/eqcheck/inputs.sha256
 	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_b0_rules,$(level))))
+
+# The bad case turns the first AND2x2 of the partition's B0 netlist into an
+# OR2x2, with the good run's reference and job: the checker must refuse it.
+EQ_BAD_DIR = $(BUILD)/b0/tcam_part/eqcheck_bad
+eqcheck-b0-bad: $(BUILD)/b0/tcam_part/eqcheck/pass
+	@rm -rf $(EQ_BAD_DIR)
+	@mkdir -p $(EQ_BAD_DIR)/in
+	@cp $(BUILD)/b0/tcam_part/eqcheck/run/job.yaml $(EQ_BAD_DIR)/
+	@cp $(BUILD)/b0/tcam_part/eqcheck/run/in/ref.v $(BUILD)/b0/tcam_part/eqcheck/run/in/ref.v.boxes $(EQ_BAD_DIR)/in/
+	@perl -pe 'if (!$$done && s/^(\s*)AND2x2_ASAP7_75t_R\b/$${1}OR2x2_ASAP7_75t_R/) { $$done = 1 }' \
+	  $(BUILD)/b0/tcam_part/final/tcam_part.v > $(EQ_BAD_DIR)/in/net.v
+	@! cmp -s $(BUILD)/b0/tcam_part/final/tcam_part.v $(EQ_BAD_DIR)/in/net.v || { echo "no AND2x2 to change"; exit 1; }
+	@cd $(EQ_BAD_DIR) && cd -P . && if $(EQCHECK) --config job.yaml > run.log 2>&1; then \
+	  tail -n 1 run.log; echo "the equivalence check passed a changed netlist"; exit 1; fi
+	@grep -i 'verdict' $(EQ_BAD_DIR)/run.log | tail -n 1
+	@echo "the equivalence check failed the changed netlist, as it must"
