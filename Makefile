@@ -53,7 +53,7 @@ signoff: tcam_part tcam_top
 	$(SIGNOFF) run signoff/tcam_part.toml --record || status=1; \
 	$(SIGNOFF) run signoff/tcam_top.toml --record || status=1; \
 	$(MAKE) -k signoff-own xprop || status=1; \
-	$(MAKE) b0 eqcheck-b0 || status=1; \
+	$(MAKE) b0 eqcheck-b0 eqcheck-b0-bad || status=1; \
 	$(SIGNOFF) run signoff/tcam_part.b0.toml --record || status=1; \
 	$(SIGNOFF) run signoff/tcam_top.b0.toml --record || status=1; \
 	$(MAKE) -k scan-shift flat-timing check-targets $(B0_CHECKS) || status=1; \
