@@ -205,8 +205,9 @@ $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
 
 # equivalence of each B0 round with the frozen A0 netlist
 # The reference is A0's routed netlist, with the partition a black box at the
-# top, declared by its ports alone. The scan chains are compared too, since B0
-# keeps them.
+# top, declared by its ports alone. Registers are paired one to one, so that
+# a round can neither add nor drop one, and the scan chains are compared too,
+# since B0 keeps them.
 PART_STUB = perl -ne 'print if /^module/../\);\s*$$/ or /^\s*(input|output)\b/; END { print "endmodule\n" }'
 define eqcheck_b0_rules
 .PHONY: eqcheck-b0-$(1)
@@ -231,8 +232,9 @@ $(BUILD)/b0/$(1)/eqcheck/pass: $(BUILD)/b0/$(1)/eqcheck/inputs.sha256
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $$(SLOW_LIBS) $$($(1)_MACRO_LIBS)))]"; \
-	  echo "mode: replace"; \
+	  echo "mode: strict"; \
 	  echo "golden_x: free"; \
+	  echo "registers: paired"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$$(subst $$(space),$$(comma) ,$$($(1)_CLOCKS))]"; \
 	  $$(if $$(word 2,$$($(1)_CLOCKS)),echo "control_rule: off";) \
