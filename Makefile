@@ -32,7 +32,7 @@ ci-early: tcam_part-place synth-tcam_top
 	$(SIGNOFF) run signoff/tcam_top.toml --early $(BUILD)/tcam_top/synth/tcam_top.v
 
 # Each check must fail its own bad case. These need no layout and take seconds.
-ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad
+ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad check-b0-layout-bad
 
 # sign-off
 # Every level of A0 is built to GDS, the sign-off command runs on the
@@ -56,7 +56,7 @@ signoff: tcam_part tcam_top
 	$(MAKE) b0 eqcheck-b0 eqcheck-b0-bad || status=1; \
 	$(SIGNOFF) run signoff/tcam_part.b0.toml --record || status=1; \
 	$(SIGNOFF) run signoff/tcam_top.b0.toml --record || status=1; \
-	$(MAKE) -k scan-shift flat-timing check-targets $(B0_CHECKS) || status=1; \
+	$(MAKE) -k scan-shift flat-timing check-targets check-b0-layout $(B0_CHECKS) || status=1; \
 	exit $$status
 
 clean:

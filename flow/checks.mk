@@ -136,3 +136,31 @@ check-targets-bad:
 	@grep -q '^FAIL SLVT share tcam_top: 2 of 5 cells' $(CHECKS_DIR)/targets_bad.log \
 	  || { echo "the target check passed the SLVT share"; exit 1; }
 	@echo "the target check failed the bad outline and threshold mix, as it must"
+
+# B0's frozen layout
+# Sign-off's frozen check covers logic, pins, outline and clock tree. This
+# one holds the rest of what B0 may not change: the die, the rows, every fixed
+# cell (memories and taps), the blockages and the supply wiring.
+B0_LAYOUT_CASE := $(FLOW_ROOT)/tests/cases/b0_layout_bad
+.PHONY: check-b0-layout check-b0-layout-bad
+
+check-b0-layout:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) $(FLOW_ROOT)/scripts/check_b0_layout.py \
+	  --level tcam_part=$(BUILD)/tcam_part/final/tcam_part.def,$(BUILD)/b0/tcam_part/final/tcam_part.def \
+	  --level tcam_top=$(BUILD)/tcam_top/final/tcam_top.def,$(BUILD)/b0/tcam_top/final/tcam_top.def \
+	  > $(CHECKS_DIR)/b0_layout.log; status=$$?; cat $(CHECKS_DIR)/b0_layout.log; exit $$status
+
+# The bad case moves a memory by one site and drops a supply strap: the check
+# must exit 1 and name both.
+check-b0-layout-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) $(FLOW_ROOT)/scripts/check_b0_layout.py \
+	  --level case=$(B0_LAYOUT_CASE)/a0.def,$(B0_LAYOUT_CASE)/b0.def > $(CHECKS_DIR)/b0_layout_bad.log; \
+	  status=$$?; grep '^FAIL' $(CHECKS_DIR)/b0_layout_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "the B0 layout check passed a bad input"; exit 1; fi
+	@grep -q '^FAIL case fixed cells: 1 of 2 changed' $(CHECKS_DIR)/b0_layout_bad.log \
+	  || { echo "the B0 layout check passed the moved memory"; exit 1; }
+	@grep -q '^FAIL case supply wiring: 1 of 3 changed' $(CHECKS_DIR)/b0_layout_bad.log \
+	  || { echo "the B0 layout check passed the missing strap"; exit 1; }
+	@echo "the B0 layout check failed the moved memory and the missing strap, as it must"

@@ -14,7 +14,8 @@ set_propagated_clock [all_clocks]
 read_kit_rc
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use
+# Repairs use no SLVT, so that its share stays as in A0.
+set_dont_use [concat $dont_use {*_ASAP7_75t_SL}]
 foreach {corner tag} {slow SS fast FF} {
   read_spef -corner $corner [string map [list CORNER $tag] $::env(START_SPEF)]
 }

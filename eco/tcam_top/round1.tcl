@@ -13,7 +13,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use
+# Repairs use no SLVT, so that its share stays as in A0.
+set_dont_use [concat $dont_use {*_ASAP7_75t_SL}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {corner tag} {slow SS fast FF} {
   read_spef -corner $corner [string map [list CORNER $tag] $::env(START_SPEF)]
