@@ -38,3 +38,5 @@ top-final-5,tcam_top,final,25.8,0,11.6,0,0,,25877,"ports buffered again after ea
 top-signoff-3,tcam_top,signoff,36.0,0,11.0,0,0,3510.3,25877,"top-final-5: 29 pass; levels fails (started before the partition run ended; passes alone); power and IR read without the partitions"
 part-route-5,tcam_part,route,41.8,0,20.0,0,0,,,"back-to-back memory columns 122 nm apart (M4 wide-metal spacing from the LEF): router markers 40 -> 0; congested gcells 140 and 254 before and after repair (94 and 120 before the change), all cleared by the detailed router"
 top-final-6,tcam_top,final,40.6,0,10.6,0,0,,,"on the part-route-5 layout's views; router clean"
+b0-base-1,tcam_part,signoff,16.2,0,14.8,,,,28611,"A0's part-route-5 database timed by sign-off at 833.3 ps (timing group only): passes; one end under 20 ps (memory write data)"
+b0-base-1,tcam_top,signoff,4.8,0,10.4,,,,25580,"A0's top-final-6 database on A0 partition views, sign-off timing at 833.3 ps: passes; 235 port ends under 20 ps (hdr_in, key_data); flat timing +15.8 / +10.4 ps"
