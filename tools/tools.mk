@@ -133,6 +133,7 @@ xprop-bad:
 	@echo "the four-state test failed the bad result register, as it must"
 
 # scan shift
+CHECKS_DIR ?= $(BUILD)/checks
 # flow/checks.mk writes each level's bench from its traced chains and names
 # its netlists (SCAN_NETLISTS_<level>) and cell models (SCAN_CELL_MODELS).
 # $(call scan_shift_sim,BENCH,NETLISTS,LOG)
@@ -141,11 +142,11 @@ scan_shift_sim = timeout $(SCAN_SHIFT_WALL_S) $(POPPY) sim --timescale 1ns/1ps -
   --top scan_shift_tb $(addprefix -v ,$(SCAN_CELL_MODELS)) $(2) $(1) > $(3) 2>&1
 
 .PHONY: $(LEVELS:%=scan-shift-%)
-$(LEVELS:%=scan-shift-%): scan-shift-%: $(BUILD)/checks/scan_shift/%/pass
+$(LEVELS:%=scan-shift-%): scan-shift-%: $(CHECKS_DIR)/scan_shift/%/pass
 
 # A run passes when the simulator exits 0 within the wall time and the bench's
 # last line is SCAN PASS.
-$(BUILD)/checks/scan_shift/%/pass: $(BUILD)/checks/scan_shift/%/bench.sv $$(SCAN_CELL_MODELS)
+$(CHECKS_DIR)/scan_shift/%/pass: $(CHECKS_DIR)/scan_shift/%/bench.sv $$(SCAN_CELL_MODELS)
 	rm -f $@
 	$(call scan_shift_sim,$<,$(SCAN_NETLISTS_$*),$(@D)/sim.log) \
 	  || { status=$$?; tail -n 20 $(@D)/sim.log; echo "$*: the simulation ended with $$status (124: out of time)"; exit 1; }
