@@ -1,4 +1,4 @@
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # final views
