@@ -44,7 +44,7 @@
       "+test=rebuild",
       "+test=write_rate",
       "+test=pipe_reset",
-      "+test=pipe_reset +seed=3",
+      "+test=test_mode",
       "+test=ring_reset",
       "+test=tables",
       "+test=reset_crossing",

@@ -7,15 +7,25 @@ across boundaries and corners, clocks and power, and the design's own hazards.
 Each finding below is shown by a failing case, and the plan was changed to fix
 it. DR-12 to DR-14 come from a second round on the revised plan. Bench runs are
 named by their ``test`` plusarg, and layout runs by their record. The twelve
-bench runs of the top's design file (the nine tests, with a second seed of
-``pipe_reset``, ``ring_reset`` and ``reset_crossing``) pass on the present RTL
-in the sign-off bench check.
+bench runs of the top's design file (eleven tests and a second seed of
+``reset_crossing``; ``test_mode`` ends with the pipe reset rounds on a random
+stream of its own) pass on the present RTL in the sign-off bench
+check.
 
 The changes that later layout runs forced (the partition's registered reset,
 each memory's own P0 registers, the write decode moved into the top and the
 action write select copied per partition) are recorded with their failing
-paths in part-place-1, part-place-2 and top-place-1. They have had no review
-round of their own.
+paths in part-place-1, part-place-2 and top-place-1. They and the RTL
+assertions' qualification by the reset port had a third round, which worked
+each reset alone and both together in mid-traffic at the minimum length,
+writes at one in 128 slots at the B0 rate, and scan shift and capture, and
+recomputed the minimum reset length and the multicycle paths of the holding
+registers. It found no fault in the logic and the three faults in the
+documents that are listed as DR-15 to DR-17. The plan of revision B0 had a
+round of its own before its rounds were signed off, which recomputed the
+instance budget and the SLVT share, timed hold at FF after the swaps, and
+looked at the room in the partition's channel 2. Its faults are DR-18 to
+DR-23.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +70,9 @@ round of their own.
      - Each reset is also synchronised into the other domain and clears that
        domain's end of the crossing. A cut message is dropped. The minimum
        reset length covers both synchronisers and three ring cycles.
-     - ``test=reset_crossing``, ``test=pipe_reset``, ``test=ring_reset``,
-       each with two seeds: memory writes equal accepted messages (passes)
+     - ``test=reset_crossing`` with two seeds, ``test=pipe_reset``,
+       ``test=ring_reset``, and the pipe reset rounds of ``test=test_mode``:
+       memory writes equal accepted messages (passes)
    * - DR-4
      - The valid-mask flops sit behind clock gates enabled only by mask
        writes, so the synchronous reset never reaches them. About half power
@@ -105,7 +116,7 @@ round of their own.
      - medium
      - ``ring_in_sop`` and ``ring_out_sop`` mark message starts. A node
        leaving reset neither takes nor forwards flits until the next start.
-     - ``test=ring_reset``, two seeds: reset released at each flit position,
+     - ``test=ring_reset``: reset released at each flit position,
        no write from a cut message and no headless tail at ``ring_out``
        (passes)
    * - DR-8
@@ -179,3 +190,85 @@ round of their own.
        fails if it is missing.
      - the top's sign-off run, ``ir`` check, with ``tcam_part`` named as a
        hardened block in the top's sign-off configuration. Not yet run
+   * - DR-15
+     - With a key in every cycle and one empty slot in 128 at 1.2 GHz, a
+       32 ns pipe reset alone, and a mask row whose last flit is sampled
+       3.5 ns after ``pipe_rst_n`` rises: the pipe domain takes keys from
+       the third edge, but the ring side learns of the release through its
+       own synchroniser and drops the row. Interface said that only a write
+       completing while the pipe domain is in reset is discarded.
+     - medium
+     - Interface, Resets and Requests that meet, and Integration notes,
+       After a reset: a write whose last flit is sampled within 3
+       ``ring_clk`` and 4 ``pipe_clk`` cycles after the rise (15.5 ns at
+       A0) may be discarded, and software resends it. The logic is as the
+       specification and the reference model already had it.
+     - ``test=pipe_reset``: one write's last flit 3.5 ns after the rise,
+       dropped, and one 20 ns after, applied
+   * - DR-16
+     - The specification called the path from P0 into a memory wire only.
+       The routed partition has the scan flop's output inverter and hold
+       buffers there (``ram_addr_q[4]`` to ``addr_in`` through three
+       inverters), as the hold buffer room beside each memory plans.
+     - low
+     - Specification, P0 registers and memory writes, names the inverter
+       and the hold buffers.
+     - none needed: a statement of the layout
+   * - DR-17
+     - With ``test_mode`` high, Interface said that both internal resets
+       follow their ports. A partition's registers are reset through its
+       input reset registers (``reset_chan1_q`` to ``reset_mask_q``), which
+       are scan flops, so in capture they follow one edge later, and at the
+       first capture edge they follow the value that was shifted in.
+     - low
+     - Interface, Scan, and Integration notes, Scan: the partitions follow
+       one edge later through their input reset registers.
+     - the scan shift check of both levels, which shifts through these
+       registers
+   * - DR-18
+     - B0's equivalence job compared the round's netlist with A0's in
+       replace mode with registers free, which would not show a flop added
+       by a round, while the plan says that each round is proved equal.
+     - medium
+     - The job pairs registers one to one in strict mode.
+     - ``make eqcheck-b0``: both levels equivalent register by register; its
+       bad case, one AND gate turned into an OR, is refused
+   * - DR-19
+     - Sign-off's frozen check keeps logic, ports, pins, pin order, outline
+       and clock tree. The memories, taps, rows, blockages and supply grid,
+       which B0 may not change either, were checked by nothing, and a round
+       that legalises and refills could move them unseen.
+     - medium
+     - A script compares the die, rows, fixed cells, blockages and supply
+       wiring of each B0 DEF with A0's.
+     - ``make check-b0-layout`` in ``make signoff``; its bad case (a memory
+       moved by one site, a strap missing) in CI
+   * - DR-20
+     - The plan let a class of ends that B0 can't close be mended by changing
+       A0 and signing it off again, without the rule that a target missed by
+       three well-founded attempts stays listed with its best figure.
+     - medium
+     - Specification, Revision B0: such a miss stays in ``signoff/pending``
+       with its figure and cause, and an A0 layout change is made only in
+       A0's layout scripts before release, with the RTL frozen.
+     - none needed: a rule of the plan
+   * - DR-21
+     - The plan said that no SLVT is used, but the round's physical repair
+       could choose SLVT cells (at most 12.6% and 20.0% of cells even so).
+     - low
+     - The rounds bar SLVT in their repairs.
+     - the target script's SLVT share on the B0 DEFs in ``make signoff``
+   * - DR-22
+     - The top's round decided on sign-off's parasitics that no end was
+       under the 15 ps margin, while its own extraction afterwards read 224
+       port ends under it (worst +11.9 ps). Sign-off then read +15.9 ps.
+     - low
+     - Specification, Revision B0: the round's own extraction is a report,
+       and sign-off's figure of the next run decides.
+     - B0's sign-off runs
+   * - DR-23
+     - The plan named the final A0 partition layout ``part-final-4``, a run
+       with no record, and the run table had no row for ``b0-base-1``.
+     - low
+     - The plan names ``part-route-5``, and the table has the rows.
+     - none needed

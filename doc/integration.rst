@@ -40,13 +40,15 @@ Views
      - LEF, Liberty per corner, netlist and SPEF of ``tcam_part``
      - A0, B0, for a flat timing run
 
-Make builds the views from the finished databases. At present it writes the
-partition's views (LEF, Liberty at each corner, netlist, SPEF and GDS) and the
-block's GDS, netlist and SPEF. The rules for the block's own LEF and Liberty
-views are not yet in the flow. Each Liberty view is written with one corner
-loaded and from constraints without the input driving cells, so no driver
-delay is counted twice. Arcs through the memories rest on their typical-only
-views with a 10% derate, so they are estimates.
+``make handoff`` writes every view of both revisions and both levels into
+``build/handoff/a0`` and ``build/handoff/b0``, from the finished databases of
+the layout flow and of the ECO rounds. Each Liberty view is written in a
+session with one corner loaded and from constraints without the input
+driving cells, so no driver delay is counted twice. The SDC of each mode is
+the block's constraints written back with every query resolved, with the port
+delays counted from the register of mean clock arrival. Arcs through the
+memories rest on their typical-only views with a 10% derate, so they are
+estimates.
 
 Pins
 ----
@@ -73,7 +75,13 @@ Pins
 The header pins are in ascending bit order from west to east, three in every
 0.192 um (M5, M7, M5), and ``hdr_out[i]`` stands at the same x position as
 ``hdr_in[i]``. A block that abuts on the north or south can therefore run the
-bus straight through. The position of every pin is given in the LEF.
+bus straight through. The west and east pins were placed by the layout tool
+within their arm, so their bits are in no order. The list of every pin with
+its edge, layer, position and order along the edge is part of the hand-off
+views (``pins.csv`` of each level), and the table below sums it up by port.
+B0 has the pins of A0.
+
+.. include:: pin_order.rst
 
 Clocks and resets
 -----------------
@@ -244,7 +252,9 @@ Scan
 
 Chain ``i`` runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
 east edge. ``test_mode`` is held high for the whole test, which makes both
-internal resets follow their ports and opens every clock gate. ``scan_en``
+internal resets of the top follow their ports and opens every clock gate. The
+partitions' registers follow the pipe reset one edge later, through each
+partition's input reset registers, which are scan flops. ``scan_en``
 high shifts the chains, with the shift clock on both clock ports. The kit's
 scan flops have an inverting output, so each chain's order and inversions are
 taken from the netlist. B0 adds no flop and keeps the chains of A0.
@@ -375,6 +385,31 @@ crossing, and clears the masks, the boundaries and the active bank. The match
 and action memories keep their contents. At most the last five writes to a
 block are lost: two in each queue and one being taken. Software resends the
 match rows, action rows and clears among the last five writes that it sent to
-the block before the reset and any that it sent during the reset. It then
+the block before the reset, any that it sent during the reset, and any whose
+last flit went out within 15.5 ns (A0) of the end of the reset, which the ring
+side may still discard (Interface, Resets). It then
 writes the boundary rows of the bank that the rows are coded for, commits that
 bank, and writes the masks last in rule order, as in a table load.
+
+Revision B0
+-----------
+
+B0 has A0's function, outline, pins, memories, clock tree, clock gates, scan
+chains and supply grid, and only its cells along late paths differ (Specification,
+Revision B0). For whoever places the block this means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B0 against A0
+   * - clock latency
+     - the same tree, so the same latency to the port registers at each corner
+   * - key source, result sink, header bus neighbour
+     - the same port budgets at the shorter period, so each side keeps the same time in ps and the block keeps 36.2 ps less
+   * - supply feed points and drop
+     - the same grid and feed points; the power rises with the clock by about 4%
+   * - scan chains and test mode
+     - the same chains in the same order, at the same shift clock
+   * - reset rules
+     - the same minimum length in ns, 8 ``ring_clk`` cycles (32 ns)

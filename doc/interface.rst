@@ -389,8 +389,8 @@ Requests that meet
      - as two writes, in message order
    * - a write that completes while two are held on the ring side
      - discarded
-   * - a write that completes while the pipe domain is in reset
-     - discarded
+   * - a write that completes while the pipe domain is in reset, or within 3 ``ring_clk`` and 4 ``pipe_clk`` cycles after ``pipe_rst_n`` rises (15.5 ns at A0)
+     - may be discarded; software resends it
 
 Resets
 ------
@@ -427,7 +427,12 @@ after it rises. A key sampled at those edges is dropped, and so is every key
 still in the pipeline at the first of them. ``res_valid``, ``res_hit``,
 ``res_index`` and ``res_action`` are 0 from that first edge until the result of
 the first key accepted after reset. A key sampled at the third edge after
-``pipe_rst_n`` rises, or later, is looked up normally.
+``pipe_rst_n`` rises, or later, is looked up normally. The ring side learns
+that the pipe reset has ended through a synchroniser of its own, so it takes
+writes again up to 3 ``ring_clk`` cycles later than the pipe domain takes keys.
+A write whose last flit is sampled within 3 ``ring_clk`` and 4 ``pipe_clk``
+cycles after ``pipe_rst_n`` rises (15.5 ns at A0) may be discarded. A write
+whose last flit is sampled later is applied.
 
 The ring domain is held in reset alike, at every rising edge of ``ring_clk``
 from the third after ``ring_rst_n`` falls up to the second after it rises.
@@ -440,9 +445,37 @@ taken nor forwarded in part.
 Scan
 ----
 
-With ``test_mode`` high, both internal resets follow their ports directly and
-every clock gate is open. With ``scan_en`` high, the flip-flops shift from
+With ``test_mode`` high, both internal resets of the top follow their ports
+directly and every clock gate is open. Each partition's registers follow one
+``pipe_clk`` edge later, through the partition's input reset registers, which
+are in its scan chains. With ``scan_en`` high, the flip-flops shift from
 ``scan_in[i]`` to ``scan_out[i]``. In shift mode both clock ports carry the
 100 MHz shift clock. Chains 0 to 5 hold the top's pipe domain, chains 6 and 7
 its ring domain, and chains ``8 + 4p`` to ``11 + 4p`` partition ``p``. In
 functional mode ``scan_en`` and ``test_mode`` are low.
+
+With ``test_mode`` high and ``scan_en`` low (capture), the block runs on its
+functional clocks. The ports differ from functional mode as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - With ``test_mode`` high and ``scan_en`` low
+   * - ``pipe_rst_n``, ``ring_rst_n``
+     - each domain is held in reset at every rising edge of its clock at which its reset port is low. ``res_valid``, ``res_hit``, ``res_index`` and ``res_action`` (pipe), or ``ring_out_valid``, ``ring_out_sop`` and ``ring_out_data`` (ring), are 0 from the first such edge. A key sampled at the first edge after ``pipe_rst_n`` rises is looked up. From the first edge after ``ring_rst_n`` rises, the node ignores flits until the next header
+   * - ``res_valid``
+     - high 11 cycles after each key accepted, as in functional mode
+   * - ``res_hit``, ``res_index``, ``res_action``
+     - not defined while ``res_valid`` is high, because the valid masks and boundaries have lost their content. They are 0 while ``res_valid`` is low, and ``res_index`` and ``res_action`` are 0 while ``res_hit`` is low
+   * - ``hdr_out``, ``ring_out_valid``, ``ring_out_sop``, ``ring_out_data``
+     - as in functional mode, apart from the resets above
+   * - tables
+     - a write taken in test mode may change any table. With no write taken, the match and action memories and the active bank keep their content
+
+``test_mode`` changes between clock edges, while both reset ports are high
+and no write is on its way. Results launched after it rises follow the table
+above. After it falls, the valid masks and boundaries are undefined until a
+pipe reset clears them or they are written again. Software therefore applies
+a pipe reset, then sends the masks and boundaries again. The memories need no
+new writes.

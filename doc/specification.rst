@@ -250,7 +250,8 @@ The top decodes every partition write before its K2 copies (Key fan-out and
 write decode), so a partition input reaches the P0 registers of a memory
 through wire and one address select. Each memory has its own P0 registers in
 ``tcam_part_slot`` (instances ``u_slot_s<s>_<a|b>``), which are placed beside
-it, so the path from P0 into the memory is wire only.
+it, so the path from P0 into the memory holds only the scan flop's output
+inverter and the hold buffers of the memory's pins.
 
 .. list-table::
    :header-rows: 1
@@ -727,6 +728,40 @@ Every gate whose registers have a reset value is also enabled while its reset
 is asserted, or the synchronous reset would never reach them. An RTL assertion
 at each such gate checks that its enable is high in reset.
 
+A gate's output rises only at a rising edge of its clock, because its latch
+holds the enable while the clock is high. An RTL assertion in
+``tcam_clock_gate`` checks this at every rising edge of the gated clock, so a
+gate that is fed an inverted clock, and would load its registers half a cycle
+early, fails every bench run on the RTL.
+
+With ``test_mode`` high every gate is open, whatever its enable and
+``scan_en``, so in capture (``test_mode`` high, ``scan_en`` low) every register
+behind a gate loads at every rising edge of its clock. The reset synchronisers
+are bypassed at the same time (Resets and synchronisers). For the ports this
+means:
+
+* Registers that carry a key or its result down the pipeline (search key,
+  fan-out copies, channel-end and match registers, action select) also load at
+  every edge that uses them. Each key therefore still gives ``res_valid``
+  11 cycles later.
+* Registers that keep a value between writes lose it. The valid masks load
+  from the holding registers at every edge, and the boundary banks from the
+  pipe-side entries. The held rows (message row, ring-side and pipe-side
+  entries, ``hold_data``, holding registers) follow the flits on the ring, not
+  the message that was taken. The masks and boundaries therefore have no
+  defined value in test mode. ``res_hit``, ``res_index`` and ``res_action``
+  are then defined only as far as Interface, Lookup defines them without a
+  table: 0 while ``res_valid`` is low or there is no hit.
+* The target and address of a held write reload too, so a write taken in
+  test mode may change any table. The match and action memories are written
+  only in a write's slot, and the active bank has no gate, so they keep their
+  content as long as no write is taken.
+* ``hdr_out`` and the ring node's forwarding have no gate and are unchanged.
+
+After ``test_mode`` falls, the masks and boundaries get a value again from a
+pipe reset, which clears them, or from a new write of each one. Interface,
+Scan gives this at the ports.
+
 Assertions that judge the pipeline's state run only while both the
 synchronised reset and the reset port are high. From a random power-up state
 the synchronisers' outputs are unknown for two edges while the port is already
@@ -963,23 +998,148 @@ only a few instances (Revision B0).
 Revision B0
 -----------
 
-B0 is a scripted series of timing ECO rounds on the routed A0 databases of both
-levels. A round may resize cells, swap their Vt, add buffers and move cells, up
-to 6% of the instances of each level. At the estimated sizes that was about
-1,200 instances of a partition and 720 of the top. At the sizes of part-route-4
-(27,458) and top-route-2 (25,271) it is about 1,650 and 1,520. Floorplan, pins,
-memories, clock tree and clock gates stay as in A0, and no flop is added, so
-the latency stays at 11 cycles. The partition is one hardened view, so an ECO
-of the partition changes all four copies alike and counts its instances once.
+B0 is made by timing ECO rounds on the routed A0 databases of both levels and
+has A0's function. A round may resize cells, swap their Vt, add buffers and
+move cells. Floorplan, pins, memories, clock tree and clock gates stay as in
+A0, and no flop is added, so the latency stays at 11 cycles and the scan
+chains stay as they are. A0's RTL, constraints and layout scripts are not
+changed, so make still rebuilds A0, and each round is a script in ``eco/`` that
+starts from the routed database before it.
 
-Each round is proved equivalent to the frozen A0 netlist and signed off at
-833.3 ps with the same limits as A0, in a sign-off configuration of its own
-that also holds the frozen items. A0's RTL and scripts stay as they are, so
-make still rebuilds the A0 database, and B0 is a script on that database.
+Budget
+~~~~~~
 
-The gap between the revisions is 36.2 ps. A0's flow therefore repairs setup
-with a margin of about 36 ps towards 833.3 ps wherever that costs no function,
-and B0 fixes what remains. The number of instances on paths with less than 36.2
-ps of slack on the routed A0 database is to be counted at each level against
-the 6% allowance and recorded with the A0 runs. That count has not been made
-yet.
+The period is 833.3 ps, 36.2 ps less than A0's. The changed cells (added,
+removed, resized including Vt swaps, and moved) may be at most 6% of each
+level's A0 cells, as sign-off counts them on the final A0 database. The
+partition is one hardened view, so its changes count once for all four copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - A0 cells (part-route-5, top-final-6)
+     - 6%
+     - SLVT share in A0
+   * - ``tcam_part``
+     - 28,611
+     - 1,716
+     - 6.6%
+   * - ``tcam_top``
+     - 25,580
+     - 1,534
+     - 14.0%
+
+A0 at B0's period
+~~~~~~~~~~~~~~~~~
+
+The final A0 databases were timed by sign-off's timing check at 833.3 ps,
+with its own extraction, in both modes at SS, TT and FF (b0-base-1). Flat
+timing across the levels was run on the same netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+   * - ``tcam_part``
+     - +16.2
+     - +14.8
+   * - ``tcam_top``, on the partition's A0 views
+     - +4.8
+     - +10.4
+   * - flat, both modes
+     - +15.8
+     - +10.4
+
+A0 therefore meets B0's period at every level, with little margin at the top.
+The ends with less than 20 ps of setup slack or 10 ps of hold slack, timed by
+the layout tool on sign-off's parasitics, fall in these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ends under 20 ps of setup
+     - Worst (ps)
+     - Planned fix
+   * - top ports, ``hdr_in`` to ``hdr_stage1_q``
+     - 232
+     - +8.9
+     - Vt swap of the hold buffers on the port path (below)
+   * - top ports, ``key_data`` to the K1 registers
+     - 3
+     - +9.0
+     - as above
+   * - top outputs ``res_*``, partition boundary through the spine
+     - 0
+     - n/a
+     - none
+   * - partition, register to memory (``ram_sel_q`` to ``wd_in``)
+     - 1
+     - +15.8
+     - Vt swap along the path
+   * - memory read, register to register
+     - 0
+     - n/a
+     - none
+   * - hold, both levels
+     - 0 under 10 ps
+     - n/a
+     - hold repair only at ends that miss its margin
+
+The top's port paths are short in logic but hold A0's hold buffers, placed for
+the layout flow's 30 ps hold margin at the port registers, which sign-off
+does not ask for. The ``hdr_stage1_q`` inputs have 29 to 43 ps of hold slack
+at FF. Swapping those buffers from RVT to LVT gives setup back and keeps each
+end's hold slack above 10 ps.
+
+Rounds
+~~~~~~
+
+A round reads the routed database and sign-off's SS and FF parasitics of the
+run before it, and holds the clock nets, the registers, the clock gates and
+the memories. It then works in two steps:
+
+1. At each end under the setup target (25 ps in the partition, 20 ps at the
+   top), the cells of the worst path are swapped to LVT one at a time, from
+   the end backwards, and a swap is taken back if the end's hold slack falls
+   under the hold margin (12 ps and 10 ps). A swap keeps the cell's
+   footprint, so no wire is routed again.
+2. Only if ends remain under the setup margin (15 ps) or the hold margin are
+   cells sized and buffers added, by the layout tool's repair, with new and
+   changed cells legalised while every other cell stays locked, the changed
+   nets routed again, and the fillers placed again.
+
+Neither step uses SLVT, so the SLVT share stays as in A0. Both steps decide
+on sign-off's parasitics of the run before. The round's own extraction, which
+it reports at the end, reads the top's port ends a few ps lower than sign-off
+does, and sign-off's figure of the next run decides.
+
+The round writes the database, the DEF, the netlist, the GDS and, for the
+partition, the LEF and the timing views of each corner, and lists its changes
+by kind. The partition's round comes first, and the top's round is timed on
+the partition's B0 views.
+
+Each round's netlist is proved equal to A0's routed netlist by the
+equivalence checker, register by register, scan chains included, so that no
+flop is added or lost. Each level then has a whole
+sign-off run in its B0 configuration, which includes the level's locked
+limits, times both modes with the pipe clock at 833.3 ps, and holds a
+``[frozen]`` table: the start is the final A0 DEF, and logic, ports, pins,
+pin order, outline and clock tree must stay. Placement is left out, because
+cells may move. Its goals are ``period_ns`` of at most 0.8333 and the changed
+share, ``100 (added + removed + resized + moved) / (placed - added + removed)``
+from sign-off's frozen and placement figures, of at most 6%. Flat timing at
+833.3 ps, the scan shift through all chains, and the SLVT share of each level
+are checked on the B0 netlists by the project's own scripts, and a script
+compares the die, the rows, every fixed cell (memories and taps), the
+blockages and the supply wiring of each B0 DEF with A0's.
+
+Should a class of ends stay short within these rules, for example port paths
+bound by the frozen tree's latency, its best figure and its cause stay in
+``signoff/pending`` once three well-founded rounds have missed it, and the
+round's report names the paths and the A0 layout change that would give the
+margin. Such a change is made only in A0's layout scripts, before release,
+with the RTL frozen, and A0 is then signed off again.

@@ -152,6 +152,18 @@ package tcam_model_pkg;
       return search;
     endfunction
 
+    // the boundaries of the active bank, which every lookup reads
+    function bit bounds_known();
+      entry_t bank;
+      bank = get(LOC_BANK);
+      if (!bank.known[0])
+        return 1'b0;
+      for (int port = 0; port < 2; port++)
+        if (get(bound_loc(bank.value[0], port)).known[191:0] != '1)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     function row_t implemented(int h);
       if (RULES >= 256 * (h + 1))
         return '1;
@@ -184,11 +196,20 @@ package tcam_model_pkg;
       result = '0;
       result.valid = 1'b1;
       unknown = 1'b0;
+      if (!bounds_known()) begin
+        unknown = 1'b1;
+        return result;
+      end
       search = search_key(key);
       plain = overlay.size() == 0;
       for (int p = 0; p < 4; p++) begin
         for (int h = 0; h < 2; h++) begin
-          candidates = (plain ? store.entries[mask_loc(p, h)].value : get(mask_loc(p, h)).value) & implemented(h);
+          entry = plain ? store.entries[mask_loc(p, h)] : get(mask_loc(p, h));
+          if ((entry.known & implemented(h)) != implemented(h)) begin
+            unknown = 1'b1;
+            return result;
+          end
+          candidates = entry.value & implemented(h);
           if (candidates == '0)
             continue;
           ones = '1;
@@ -308,6 +329,17 @@ package tcam_model_pkg;
         put(loc, zero, direct);
       for (int loc = LOC_BOUND; loc <= LOC_BANK; loc++)
         put(loc, zero, direct);
+    endfunction
+
+    // Test mode opens every clock gate, and the masks and boundaries then load
+    // from the held rows at every edge: their content is lost.
+    function void lose_registers(bit direct);
+      entry_t lost;
+      lost = '{value: '0, known: '0};
+      for (int loc = LOC_MASK; loc < LOC_MASK + 8; loc++)
+        put(loc, lost, direct);
+      for (int loc = LOC_BOUND; loc < LOC_BANK; loc++)
+        put(loc, lost, direct);
     endfunction
 
     function bit same_overlay(tcam_view other);
@@ -456,6 +488,8 @@ package tcam_model_pkg;
     tcam_write pending [$];
     int next_write_id;
     int key_launch [$];
+    // results whose content test mode leaves undefined, one per key_launch
+    bit launch_free [$];
     tcam_ring_node node;
 
     int pipe_edge_count;
@@ -469,6 +503,10 @@ package tcam_model_pkg;
     bit ring_port;
     bit [1:0] ring_sync;
     bit ring_held;
+
+    // test_mode high with scan_en low: every clock gate open, both
+    // synchronisers bypassed
+    bit test_mode;
 
     bit key_due_now;
     bit ring_expect_valid;
@@ -510,6 +548,7 @@ package tcam_model_pkg;
       ring_port = 1'b0;
       ring_sync = 2'b00;
       ring_held = 1'b1;
+      test_mode = 1'b0;
       key_due_now = 1'b0;
       ring_expect_valid = 1'b0;
       ring_expect_sop = 1'b0;
@@ -545,12 +584,26 @@ package tcam_model_pkg;
 
     // The domain is held in reset at an edge when the second stage was low
     // before it, from the third edge after the port falls to the second after
-    // it rises.
+    // it rises. In test mode the synchroniser is bypassed, and the domain is
+    // held at every edge at which the port is low.
     function bit sync_step(ref bit [1:0] sync, bit port);
       bit held;
-      held = !sync[1];
+      held = test_mode ? !port : !sync[1];
       sync = {sync[0], port};
       return held;
+    endfunction
+
+    // Results launched after test mode rises have no defined content, and the
+    // masks and boundaries stay lost until a pipe reset or their next write.
+    function void set_test_mode(bit level);
+      if (level && !test_mode) begin
+        foreach (launch_free[i])
+          launch_free[i] = 1'b1;
+        foreach (hyps[i])
+          hyps[i].lose_registers(direct());
+        settle();
+      end
+      test_mode = level;
     endfunction
 
     // first edge of a pipe reset
@@ -559,6 +612,7 @@ package tcam_model_pkg;
       tcam_hypothesis next [$];
       int recent [$];
       key_launch = {};
+      launch_free = {};
 
       // a write still in the pipeline may be applied or lost
       foreach (hyps[i]) begin
@@ -580,6 +634,8 @@ package tcam_model_pkg;
         hyps[i].expect_unknown = {};
         hyps[i].undo = {};
         hyps[i].clear_registers(direct());
+        if (test_mode)
+          hyps[i].lose_registers(direct());
       end
       settle();
     endfunction
@@ -712,6 +768,13 @@ package tcam_model_pkg;
 
       if (target > 3'd5)
         return;
+      // a write taken in test mode may change any table
+      if (test_mode) begin
+        $display("MODEL: a write completed in test mode at %0.3f ns, which leaves every table undefined", now_ns);
+        fail("write in test mode");
+        writes_discarded++;
+        return;
+      end
       w = new;
       w.id = next_write_id++;
       w.target = target;
@@ -792,8 +855,14 @@ package tcam_model_pkg;
       bit unknown;
       int twin;
       key_launch.push_back(edge_index + LATENCY);
+      launch_free.push_back(test_mode);
       lookups++;
       foreach (hyps[i]) begin
+        if (test_mode) begin
+          hyps[i].expected.push_back('0);
+          hyps[i].expect_unknown.push_back(1'b0);
+          continue;
+        end
         twin = -1;
         for (int j = 0; j < i && twin < 0; j++)
           if (hyps[j].same_overlay(hyps[i]))
@@ -903,6 +972,15 @@ package tcam_model_pkg;
         fail(text);
         return 1'b0;
       end
+      // in test mode the result's content is not defined, only its form
+      if (launch_free[0]) begin
+        drop_due();
+        if (actual.valid && (actual.hit || (actual.index == '0 && actual.action == '0)))
+          return 1'b1;
+        text = $sformatf("expected a result of any content, got %s", result_text(actual));
+        fail(text);
+        return 1'b0;
+      end
       any_unknown = 1'b0;
       foreach (hyps[i]) begin
         if (hyps[i].expect_unknown[0])
@@ -935,6 +1013,7 @@ package tcam_model_pkg;
 
     function void drop_due();
       void'(key_launch.pop_front());
+      void'(launch_free.pop_front());
       foreach (hyps[i]) begin
         void'(hyps[i].expected.pop_front());
         void'(hyps[i].expect_unknown.pop_front());

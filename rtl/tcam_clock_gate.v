@@ -12,4 +12,9 @@ module tcam_clock_gate (
     .GCLK(gated_clk)
   );
 
+  // The gated clock rises only with its clock, so its registers load at the
+  // rising edge. An inverted clock would load them half a cycle early.
+  always @(posedge gated_clk)
+    assert (clk);
+
 endmodule

@@ -157,6 +157,15 @@ module tcam_tb;
     model.set_ring_port(level);
   endfunction
 
+  // test_mode with scan_en low: every clock gate open, synchronisers bypassed
+  function automatic void set_test_mode(bit level);
+    test_mode = level;
+    if ($test$plusargs("trace"))
+      $display("trace test_mode %0d at %0.3f ns after pipe edge %0d", level, $realtime, pipe_edge);
+    if (model != null)
+      model.set_test_mode(level);
+  endfunction
+
   task automatic pipe_reset_pulse(real length_ns);
     avoid_edges();
     set_pipe_reset(1'b0);
@@ -991,10 +1000,14 @@ module tcam_tb;
   endtask
 
   task automatic test_pipe_reset();
+    start_up();
+    pipe_reset_rounds();
+  endtask
+
+  task automatic pipe_reset_rounds();
     bit [15:0] layer0 [6] = '{500, 600, 700, 800, 900, 1500};
     bit [15:0] zero [6] = '{0, 0, 0, 0, 0, 0};
     real length;
-    start_up();
     single_universe();
     dst_ports = {1000};
     src_ports = {2000};
@@ -1043,6 +1056,65 @@ module tcam_tb;
       write_action(rule_of[(round + 3) % 8], random_data());
       wait_quiet();
     end
+  endtask
+
+  // Test mode with scan_en low, entered with keys in flight. Results keep
+  // their timing but not their content, forwarding is unchanged, and each
+  // reset acts from the first edge at which its port is low. After test mode
+  // a pipe reset clears the lost masks and boundaries, and the memories have
+  // kept their rows and actions. The pipe reset rounds follow from another
+  // random stream, in place of a second seed of the pipe reset run.
+  task automatic test_test_mode();
+    real length;
+    start_up();
+    single_universe();
+    key_source = SOURCE_UNIVERSE;
+    set_keys(KEYS_PERIODIC, 16);
+    program_eight(0, 0);
+    wait_quiet();
+    pipe_cycles(100);
+
+    set_keys(KEYS_RANDOM, 128, 70);
+    pipe_cycles(20);
+    avoid_edges();
+    set_test_mode(1'b1);
+    for (int round = 0; round < 9; round++) begin
+      // forwarded messages, and one taken for a target that drops it
+      for (int i = 0; i < 3; i++)
+        send(make_message(1 + $urandom_range(14), $urandom_range(7), 16'($urandom), random_data()));
+      send(make_message(0, 6 + $urandom_range(1), 16'($urandom), random_data()));
+      #(20.0 + $urandom_range(100000) / 1000.0);
+      length = round % 2 ? 32.0 : 32.0 + $urandom_range(40000) / 1000.0;
+      case (round % 3)
+        0: pipe_reset_pulse(length);
+        1: ring_reset_pulse(length);
+        default: both_reset_pulse(length);
+      endcase
+      pipe_cycles(5 + $urandom_range(30));
+    end
+    wait_ring_idle();
+    repeat (4) @(posedge ring_clk);
+
+    // the gates close with no key in flight, then a pipe reset
+    set_keys(KEYS_NONE);
+    pipe_cycles(LATENCY + 4);
+    avoid_edges();
+    set_test_mode(1'b0);
+    pipe_reset_pulse(32.0);
+    pipe_cycles(8);
+
+    // the mask alone is sent again
+    set_keys(KEYS_PERIODIC, 16);
+    pipe_cycles(50);
+    write_mask(0, 0, eight_mask);
+    wait_quiet();
+    pipe_cycles(200);
+
+    // a pipe reset clears the mask before the rounds take a new universe
+    set_keys(KEYS_NONE);
+    pipe_reset_pulse(32.0);
+    pipe_cycles(8);
+    pipe_reset_rounds();
   endtask
 
   // Streams forwarded, target and forwarded messages back to back, and
@@ -1528,6 +1600,7 @@ module tcam_tb;
       "write_rate": test_write_rate();
       "pipe_reset": test_pipe_reset();
       "ring_reset": test_ring_reset();
+      "test_mode": test_test_mode();
       "reset_crossing": test_reset_crossing();
       "tables": test_tables();
       default: report($sformatf("unknown test %s", test_name));
