@@ -84,7 +84,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 TB_TOP ?= tcam_tb
 XPROP_TOP ?= tcam_xprop_tb
 SEED ?= 1
-BENCH_TESTS := workload lookup clear ring rebuild tables write_rate pipe_reset ring_reset reset_crossing
+BENCH_TESTS := workload lookup clear ring rebuild tables write_rate pipe_reset test_mode ring_reset reset_crossing
 BENCH_SOURCES = $(sort $(wildcard rtl/*.v models/*.v model/*.sv))
 BENCH_OPTIONS := --timescale 1ns/1ps --threads 1
 # kit models of the cells that the RTL instantiates
