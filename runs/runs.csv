@@ -40,3 +40,7 @@ part-route-5,tcam_part,route,41.8,0,20.0,0,0,,,"back-to-back memory columns 122 
 top-final-6,tcam_top,final,40.6,0,10.6,0,0,,,"on the part-route-5 layout's views; router clean"
 b0-base-1,tcam_part,signoff,16.2,0,14.8,,,,28611,"A0's part-route-5 database timed by sign-off at 833.3 ps (timing group only): passes; one end under 20 ps (memory write data)"
 b0-base-1,tcam_top,signoff,4.8,0,10.4,,,,25580,"A0's top-final-6 database on A0 partition views, sign-off timing at 833.3 ps: passes; 235 port ends under 20 ps (hdr_in, key_data); flat timing +15.8 / +10.4 ps"
+part-signoff-5,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"clean make signoff of 3d870de: SIGNOFF PASS; power 176.2 mW, IR 0.65%; mutants 29 of 30 and 19 of 20; coverage 100%"
+top-signoff-4,tcam_top,signoff,41.0,0,10.4,0,0,3459.8,25580,"clean make signoff of 3d870de: 29 passed; levels failed only on the stale pending row; power 764.4 mW with 176.2 mW per partition, IR passes; mutants 28 of 30 and 20 of 20"
+b0-round-1,tcam_part,eco,32.2,0,14.8,0,0,,28611,"4 Vt swaps (0.014%); sign-off timing, frozen and goals pass at 833.3 ps (--only); equal to A0 register by register"
+b0-round-1,tcam_top,eco,15.9,0,10.4,0,0,,25580,"242 Vt swaps on port paths (0.95%); sign-off timing and frozen pass at 833.3 ps (--only); flat +31.3 / +10.4 ps; equal to A0 register by register"
