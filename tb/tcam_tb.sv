@@ -1002,6 +1002,76 @@ module tcam_tb;
   task automatic test_pipe_reset();
     start_up();
     pipe_reset_rounds();
+    writes_after_release();
+  endtask
+
+  // A 32 ns pipe reset whose rise comes after_ns before the last flit of m
+  // is sampled. Returns that offset as placed.
+  task automatic reset_before_write(ring_message m, real after_ns, output real offset_ns);
+    real rise_ns;
+    send(m);
+    wait_write_started();
+    wait_until(last_write_done_ns - after_ns - 32.0);
+    pipe_reset_pulse(32.0);
+    rise_ns = $realtime;
+    offset_ns = last_write_done_ns - rise_ns;
+  endtask
+
+  // The ring side leaves reset after the pipe domain, so a write completing
+  // within 3 ring_clk and 4 pipe_clk cycles of the rise may be discarded and
+  // a later one must be applied. The early write is an action of one rule,
+  // seen once the late write (the mask) is back.
+  task automatic writes_after_release();
+    int rule;
+    row_t early_action;
+    real early_ns;
+    real late_ns;
+    int results;
+    int misses;
+    int rule_hits;
+    int new_action;
+    rule = rule_of[$urandom_range(7)];
+    early_action = random_data();
+    set_keys(KEYS_PERIODIC, 128);
+    pipe_cycles(50);
+
+    // early write, mask cleared by its reset
+    reset_before_write(make_message(0, 2, 16'(rule), early_action), 3.5, early_ns);
+    pipe_cycles(200);
+
+    // late write restores the mask
+    reset_before_write(make_message(0, 1, mask_address(0, 0), eight_mask), 20.0, late_ns);
+    pipe_cycles(300);
+
+    // every key of the universe hits once the mask is back
+    results = 0;
+    misses = 0;
+    rule_hits = 0;
+    new_action = 0;
+    for (int cycle = 0; cycle < 2000 && (cycle < 512 || rule_hits == 0); cycle++) begin
+      @(negedge pipe_clk);
+      if (res_valid !== 1'b1)
+        continue;
+      results++;
+      if (res_hit !== 1'b1)
+        misses++;
+      else if (res_index == 11'(rule)) begin
+        rule_hits++;
+        if (res_action === early_action[63:0])
+          new_action++;
+      end
+    end
+    if (results == 0 || misses != 0)
+      report($sformatf("mask write sampled %0.2f ns after the pipe reset rose not applied: %0d of %0d results missed",
+                       late_ns, misses, results));
+    if (rule_hits == 0)
+      report($sformatf("no result of rule %0d after the mask write", rule));
+    else if (new_action != 0 && new_action != rule_hits)
+      report($sformatf("rule %0d gave its new action in %0d of %0d hits", rule, new_action, rule_hits));
+    else
+      $display("action write sampled %0.2f ns after the pipe reset rose was %s; mask write at %0.2f ns applied",
+               early_ns, new_action != 0 ? "applied" : "discarded", late_ns);
+    wait_quiet();
   endtask
 
   task automatic pipe_reset_rounds();
