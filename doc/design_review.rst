@@ -203,8 +203,10 @@ DR-23.
        ``ring_clk`` and 4 ``pipe_clk`` cycles after the rise (15.5 ns at
        A0) may be discarded, and software resends it. The logic is as the
        specification and the reference model already had it.
-     - ``test=pipe_reset``: one write's last flit 3.5 ns after the rise,
-       dropped, and one 20 ns after, applied
+     - ``test=pipe_reset``: after one pipe reset, an action write whose last
+       flit is sampled 3.5 ns after the rise, applied or dropped whole; after
+       another, a mask write at 20 ns, which must be applied (passes, seeds 1
+       to 7, and fails when the mask write is moved to 3.5 ns)
    * - DR-16
      - The specification called the path from P0 into a memory wire only.
        The routed partition has the scan flop's output inverter and hold
