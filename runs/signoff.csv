@@ -2,33 +2,33 @@ name,figure,value
 tcam_part,bench_hdr_bus_cycles,2
 tcam_part,bench_key_to_result_cycles,11
 tcam_part,bench_lookups_per_mcycle,992187
-tcam_part,cell_area_um2,3552.36
+tcam_part,cell_area_um2,3588.49
 tcam_part,core_area_um2,90704.9
 tcam_part,die_area_um2,103403
-tcam_part,excepted_endpoints,34904
+tcam_part,excepted_endpoints,34876
 tcam_part,exceptions,6
-tcam_part,hold_slack_ns,0.010563
+tcam_part,hold_slack_ns,0.014807
 tcam_part,multicycles,4
 tcam_part,period_ns,0.8695
-tcam_part,power_mw,176.04
-tcam_part,setup_slack_ns,0.057019
+tcam_part,power_mw,176.177
+tcam_part,setup_slack_ns,0.05243
 tcam_part,synth_cells,16437
 tcam_part,timed_endpoints,28450
-tcam_part,wire_length_um,1.8363e+06
+tcam_part,wire_length_um,1.84589e+06
 tcam_top,bench_hdr_bus_cycles,2
 tcam_top,bench_key_to_result_cycles,11
 tcam_top,bench_lookups_per_mcycle,992187
-tcam_top,cell_area_um2,3510.25
+tcam_top,cell_area_um2,3459.83
 tcam_top,core_area_um2,481953
 tcam_top,die_area_um2,487979
-tcam_top,excepted_endpoints,10796
+tcam_top,excepted_endpoints,10808
 tcam_top,exceptions,14
-tcam_top,hold_slack_ns,0.011048
+tcam_top,hold_slack_ns,0.010436
 tcam_top,max_delays_ns,14.8695
 tcam_top,multicycles,3
 tcam_top,period_ns,0.8695
-tcam_top,power_mw,60.1084
-tcam_top,setup_slack_ns,0.036021
+tcam_top,power_mw,764.394
+tcam_top,setup_slack_ns,0.040982
 tcam_top,synth_cells,9638
 tcam_top,timed_endpoints,23812
-tcam_top,wire_length_um,662843
+tcam_top,wire_length_um,664096
