@@ -1,5 +1,5 @@
 Partition sign-off from a clean checkout: SIGNOFF PASS
-=====================================================
+======================================================
 
 ``make signoff THREADS=8`` ran in a fresh clone of ``3d870de`` with an empty
 build folder. It synthesized both levels, built the partition from the

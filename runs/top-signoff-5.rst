@@ -1,5 +1,5 @@
 Top sign-off from the clean build, repeated without the stale pending row
-========================================================================
+=========================================================================
 
 The clean ``make signoff THREADS=8`` of ``3d870de`` built the top on the
 partition's views of ``part-route-5`` (``top-final-6``) and ran ``signoff run
