@@ -48,14 +48,20 @@ B0_CHECKS = SIGNOFF_OUT=$(BUILD)/signoff CHECKS_DIR=$(BUILD)/checks_b0 PIPE_PERI
   FINAL_DEF_tcam_part=$(B0_BUILD)/tcam_part/final/tcam_part.def \
   FINAL_DEF_tcam_top=$(B0_BUILD)/tcam_top/final/tcam_top.def
 
+# A run either writes its figures to the record (--record) or, as a release,
+# compares them with it and lets nothing stay open (--release). The two can't
+# be combined, so a revision is released once its record is committed.
+A0_SIGNOFF ?= --record
+B0_SIGNOFF ?= --record
+
 signoff: tcam_part tcam_top
 	status=0; \
-	$(SIGNOFF) run signoff/tcam_part.toml --record || status=1; \
-	$(SIGNOFF) run signoff/tcam_top.toml --record || status=1; \
+	$(SIGNOFF) run signoff/tcam_part.toml $(A0_SIGNOFF) || status=1; \
+	$(SIGNOFF) run signoff/tcam_top.toml $(A0_SIGNOFF) || status=1; \
 	$(MAKE) -k signoff-own xprop || status=1; \
 	$(MAKE) b0 eqcheck-b0 eqcheck-b0-bad || status=1; \
-	$(SIGNOFF) run signoff/tcam_part.b0.toml --record || status=1; \
-	$(SIGNOFF) run signoff/tcam_top.b0.toml --record || status=1; \
+	$(SIGNOFF) run signoff/tcam_part.b0.toml $(B0_SIGNOFF) || status=1; \
+	$(SIGNOFF) run signoff/tcam_top.b0.toml $(B0_SIGNOFF) || status=1; \
 	$(MAKE) -k scan-shift flat-timing check-targets check-b0-layout $(B0_CHECKS) || status=1; \
 	exit $$status
 
