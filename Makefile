@@ -32,7 +32,7 @@ ci-early: tcam_part-place synth-tcam_top
 	$(SIGNOFF) run signoff/tcam_top.toml --early $(BUILD)/tcam_top/synth/tcam_top.v
 
 # Each check must fail its own bad case. These need no layout and take seconds.
-ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad check-b0-layout-bad
+ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad check-b0-layout-bad survivor-proof-bad
 
 # sign-off
 # Every level of A0 is built to GDS, the sign-off command runs on the

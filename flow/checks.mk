@@ -12,8 +12,9 @@ FINAL_SPEF_tcam_top ?= $(SIGNOFF_OUT)/tcam_top/parasitics/CORNER.spef
 FINAL_DEF_tcam_part ?=
 FINAL_DEF_tcam_top ?=
 
-.PHONY: signoff-own scan-shift scan-shift-bad flat-timing flat-timing-bad check-targets check-targets-bad
-signoff-own: scan-shift scan-shift-bad flat-timing flat-timing-bad check-targets check-targets-bad xprop-bad
+.PHONY: survivor-proof survivor-proof-bad signoff-own scan-shift scan-shift-bad flat-timing flat-timing-bad check-targets check-targets-bad
+signoff-own: scan-shift scan-shift-bad flat-timing flat-timing-bad check-targets check-targets-bad xprop-bad \
+  survivor-proof survivor-proof-bad
 
 # cell models
 # The kit models its RVT cells alone. The LVT and SLVT models are copies with
@@ -164,3 +165,33 @@ check-b0-layout-bad:
 	@grep -q '^FAIL case supply wiring: 1 of 3 changed' $(CHECKS_DIR)/b0_layout_bad.log \
 	  || { echo "the B0 layout check passed the missing strap"; exit 1; }
 	@echo "the B0 layout check failed the moved memory and the missing strap, as it must"
+
+# mutant survivor proof
+# The top's mutant 11 lets the write assembly's row register shift at the
+# address flit as well. The 15 data flits that follow push that flit out, so
+# every completed write carries the same row. The proof compares the module
+# with its mutant at every write, and the bad case, which drops one data flit
+# from the shift, must fail it.
+SBY ?= sby
+SURVIVOR_EDIT := s/count_q >= 5'd2/count_q >= 5'd0/
+SURVIVOR_EDIT_BAD := s/count_q >= 5'd2/count_q >= 5'd3/
+
+# $(call survivor_proof,FOLDER,EDIT,TASKS)
+define survivor_proof
+rm -rf $(1) && mkdir -p $(1) \
+  && cp $(FLOW_ROOT)/tb/proof/* $(FLOW_ROOT)/rtl/tcam_write_assembly.v $(FLOW_ROOT)/rtl/tcam_clock_gate.v $(1)/ \
+  && sed -e 's/^module tcam_write_assembly (/module tcam_write_assembly_mutant (/' -e "$(2)" \
+    $(FLOW_ROOT)/rtl/tcam_write_assembly.v > $(1)/tcam_write_assembly_mutant.v \
+  && test $$(diff $(1)/tcam_write_assembly.v $(1)/tcam_write_assembly_mutant.v | grep -c '^>') -eq 2 \
+  && (cd $(1) && timeout 1800 $(SBY) -f survivor_write_assembly.sby $(3) > sby.log 2>&1)
+endef
+
+survivor-proof:
+	$(call survivor_proof,$(CHECKS_DIR)/survivor_proof,$(SURVIVOR_EDIT),prove cover) \
+	  || { tail -n 20 $(CHECKS_DIR)/survivor_proof/sby.log; exit 1; }
+	grep -h 'DONE' $(CHECKS_DIR)/survivor_proof/survivor_write_assembly_*/logfile.txt
+
+survivor-proof-bad:
+	@if $(call survivor_proof,$(CHECKS_DIR)/survivor_proof_bad,$(SURVIVOR_EDIT_BAD),prove); then \
+	  echo "the proof passed a mutant that drops a data flit"; exit 1; fi
+	grep -h 'failed assertion' $(CHECKS_DIR)/survivor_proof_bad/sby.log
