@@ -452,7 +452,9 @@ are in its scan chains. With ``scan_en`` high, the flip-flops shift from
 ``scan_in[i]`` to ``scan_out[i]``. In shift mode both clock ports carry the
 100 MHz shift clock. Chains 0 to 5 hold the top's pipe domain, chains 6 and 7
 its ring domain, and chains ``8 + 4p`` to ``11 + 4p`` partition ``p``. In
-functional mode ``scan_en`` and ``test_mode`` are low.
+functional mode ``scan_en`` and ``test_mode`` are low. ``scan_en`` is raised only while
+``test_mode`` is high. With ``scan_en`` high and ``test_mode`` low the block is
+in no defined mode, and its outputs and registers are not defined.
 
 With ``test_mode`` high and ``scan_en`` low (capture), the block runs on its
 functional clocks. The ports differ from functional mode as follows:
