@@ -297,7 +297,11 @@ module tcam_tb;
   int ring_idle = 0;
   real last_write_done_ns = -1.0e9;
 
+  // Pure functions are kept out of line. Inlined at every call, with their
+  // loops unrolled, they made the compiled bench six times larger and its
+  // build take half an hour.
   function automatic bit [15:0] unused_address_bits(int target);
+    /*verilator no_inline_task*/
     case (target)
       0: return 16'he000;
       1: return 16'he7bf;
@@ -325,6 +329,7 @@ module tcam_tb;
   endfunction
 
   function automatic int message_cycles(ring_message m);
+    /*verilator no_inline_task*/
     int cycles = m.flits.size();
     foreach (m.idle[k])
       cycles += m.idle[k];
@@ -520,6 +525,7 @@ module tcam_tb;
   endtask
 
   function automatic row_t random_row(int percent);
+    /*verilator no_inline_task*/
     row_t row = '0;
     for (int b = 0; b < 256; b++)
       row[b] = $urandom_range(99) < percent;
@@ -527,10 +533,12 @@ module tcam_tb;
   endfunction
 
   function automatic row_t random_data();
+    /*verilator no_inline_task*/
     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   endfunction
 
   function automatic bit [5:0] code_of(int port, bit [15:0] bounds [6], int bank);
+    /*verilator no_inline_task*/
     bit [5:0] code;
     for (int i = 0; i < 6; i++)
       code[i] = port >= bounds[i];
@@ -862,6 +870,7 @@ module tcam_tb;
 
   // ports from lo to hi - 1 give the code of bank and bounds
   function automatic void interval_of(int code, bit [15:0] bounds [6], int bank, output int lo, output int hi);
+    /*verilator no_inline_task*/
     int ones = 0;
     code = bank ? code ^ 6'b101010 : code;
     for (int i = 0; i < 6; i++)
@@ -873,6 +882,7 @@ module tcam_tb;
   // a rule holds a code when it covers every port of the code's interval
   function automatic row_t range_row(int code, bit [15:0] bounds [6], int bank,
                                      int rules [5], int from [5], int upto [5], bit new_rules);
+    /*verilator no_inline_task*/
     row_t row = '0;
     int lo;
     int hi;
@@ -1389,6 +1399,7 @@ module tcam_tb;
   endfunction
 
   function automatic bit [103:0] slices_key(int values [16], bit [15:0] dst, bit [15:0] src);
+    /*verilator no_inline_task*/
     bit [103:0] key = '0;
     for (int s = 4; s < 16; s++)
       key[6 * s + 8 +: 6] = 6'(values[s]);
@@ -1405,6 +1416,7 @@ module tcam_tb;
   // power up with any content, so every memory holds a row whose zeros alone
   // decide some results.
   function automatic row_t bit_row(int j);
+    /*verilator no_inline_task*/
     row_t row = '0;
     for (int r = 0; r < 256; r++)
       row[r] = r[j];
@@ -1469,6 +1481,7 @@ module tcam_tb;
   endfunction
 
   function automatic void ascending_bounds(output bit [15:0] bounds [6]);
+    /*verilator no_inline_task*/
     int values [$];
     for (int i = 0; i < 6; i++)
       values.push_back($urandom_range(65535));
@@ -1479,6 +1492,7 @@ module tcam_tb;
 
   // a random port, or one close to a boundary of either layer at a random scale
   function automatic bit [15:0] range_port(bit [15:0] layer0 [6], bit [15:0] layer1 [6]);
+    /*verilator no_inline_task*/
     int base;
     int offset;
     int port;
