@@ -51,17 +51,17 @@ B0_CHECKS = SIGNOFF_OUT=$(BUILD)/signoff CHECKS_DIR=$(BUILD)/checks_b0 PIPE_PERI
 # A run either writes its figures to the record (--record) or, as a release,
 # compares them with it and lets nothing stay open (--release). The two can't
 # be combined, so a revision is released once its record is committed.
-A0_SIGNOFF ?= --record
-B0_SIGNOFF ?= --record
+A0_SIGNOFF_MODE ?= --record
+B0_SIGNOFF_MODE ?= --record
 
 signoff: tcam_part tcam_top
 	status=0; \
-	$(SIGNOFF) run signoff/tcam_part.toml $(A0_SIGNOFF) || status=1; \
-	$(SIGNOFF) run signoff/tcam_top.toml $(A0_SIGNOFF) || status=1; \
+	$(SIGNOFF) run signoff/tcam_part.toml $(A0_SIGNOFF_MODE) || status=1; \
+	$(SIGNOFF) run signoff/tcam_top.toml $(A0_SIGNOFF_MODE) || status=1; \
 	$(MAKE) -k signoff-own xprop || status=1; \
 	$(MAKE) b0 eqcheck-b0 eqcheck-b0-bad || status=1; \
-	$(SIGNOFF) run signoff/tcam_part.b0.toml $(B0_SIGNOFF) || status=1; \
-	$(SIGNOFF) run signoff/tcam_top.b0.toml $(B0_SIGNOFF) || status=1; \
+	$(SIGNOFF) run signoff/tcam_part.b0.toml $(B0_SIGNOFF_MODE) || status=1; \
+	$(SIGNOFF) run signoff/tcam_top.b0.toml $(B0_SIGNOFF_MODE) || status=1; \
 	$(MAKE) -k scan-shift flat-timing check-targets check-b0-layout $(B0_CHECKS) || status=1; \
 	exit $$status
 

@@ -22,6 +22,11 @@ name = "shift"
 sdc = ["constraints/tcam_part.shift.sdc"]
 vars = { PIPE_PERIOD_PS = "833.3" }
 
+# Power is judged at B0's pipe clock. The bench takes the first +period_ns
+# that it is given, ahead of the design file's A0 period that sign-off adds.
+[power]
+workload = "test=workload +period_ns=0.8333"
+
 [frozen]
 start = "build/tcam_part/final/tcam_part.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]

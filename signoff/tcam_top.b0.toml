@@ -91,6 +91,11 @@ scheme = "qualified"
 from = ["u_write_path.u_ring_queue.entry0_*", "u_write_path.u_ring_queue.entry1_*"]
 reason = "a ring-side entry is held while its request toggle crosses, and the pipe side copies it when the synchronised toggle changes"
 
+# Power is judged at B0's pipe clock. The bench takes the first +period_ns
+# that it is given, ahead of the design file's A0 period that sign-off adds.
+[power]
+workload = "test=workload +period_ns=0.8333"
+
 [frozen]
 start = "build/tcam_top/final/tcam_top.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
