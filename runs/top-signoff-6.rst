@@ -1,23 +1,24 @@
 Top release run from a clean checkout: SIGNOFF PASS
 ==================================================
 
-The same clean ``make signoff`` of ``9bee4f0`` as part-signoff-6 ran
+The same clean ``make signoff`` of ``2204576`` as part-signoff-6 ran
 ``signoff run signoff/tcam_top.toml --release`` once the partition's run had
 ended with SIGNOFF PASS. The top was built on the partition's views from
 that build (``top-final-6``, byte-equal to the earlier builds). The run took
-37 minutes, against 94 for top-signoff-5::
+46 minutes, against 94 for top-signoff-5 (37 minutes, with the same verdict
+and figures, in the earlier clean run of ``9bee4f0``)::
 
-    PASS  slack        36 of 36 items passed, 74 s
+    PASS  slack        36 of 36 items passed, 104 s
             note: timed by the project's Liberty views as given, not flat: tcam_part
-    PASS  bench        16 of 16 items passed, 411 s
-    PASS  gatesim      24 of 24 items passed, 635 s
-    PASS  power        4 of 4 items passed, 665 s
+    PASS  bench        16 of 16 items passed, 252 s
+    PASS  gatesim      24 of 24 items passed, 661 s
+    PASS  power        4 of 4 items passed, 744 s
             note: each tcam_part counts with the 176.2 mW of its own run
-    PASS  mutants      2 of 2 items passed, 747 s
+    PASS  mutants      2 of 2 items passed, 852 s
             note: survivor 11 (all): rtl/tcam_write_assembly.v:45: bit 1 of a constant inverted in 'count_q >= 5'd2', in the logic of u_write_path.u_assembly.shift (Yosys's $ge, pin B, bit 1 of 2)
             note: survivor 18 (all): rtl/tcam_top.v:26: u_part0.scan_en stuck at 0 in 'test_mode | scan_en', in the logic of u_key_fanout.u_copy0.u_gate_key.test_enable
-    PASS  ir           2 of 2 items passed, 1530 s
-    PASS  drc          3 of 3 items passed, 2164 s
+    PASS  ir           2 of 2 items passed, 1774 s
+    PASS  drc          3 of 3 items passed, 2525 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
