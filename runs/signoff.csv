@@ -15,6 +15,23 @@ tcam_part,setup_slack_ns,0.05243
 tcam_part,synth_cells,16437
 tcam_part,timed_endpoints,28450
 tcam_part,wire_length_um,1.84589e+06
+tcam_part.b0,bench_hdr_bus_cycles,2
+tcam_part.b0,bench_key_to_result_cycles,11
+tcam_part.b0,bench_lookups_per_mcycle,992187
+tcam_part.b0,cell_area_um2,3588.49
+tcam_part.b0,core_area_um2,90704.9
+tcam_part.b0,die_area_um2,103403
+tcam_part.b0,eco_changed_pct,0.0139806
+tcam_part.b0,excepted_endpoints,34876
+tcam_part.b0,exceptions,6
+tcam_part.b0,hold_slack_ns,0.014807
+tcam_part.b0,multicycles,4
+tcam_part.b0,period_ns,0.8333
+tcam_part.b0,power_mw,180.865
+tcam_part.b0,setup_slack_ns,0.03216
+tcam_part.b0,synth_cells,16437
+tcam_part.b0,timed_endpoints,28450
+tcam_part.b0,wire_length_um,1.84589e+06
 tcam_top,bench_hdr_bus_cycles,2
 tcam_top,bench_key_to_result_cycles,11
 tcam_top,bench_lookups_per_mcycle,992187
@@ -32,3 +49,21 @@ tcam_top,setup_slack_ns,0.040982
 tcam_top,synth_cells,9638
 tcam_top,timed_endpoints,23812
 tcam_top,wire_length_um,664096
+tcam_top.b0,bench_hdr_bus_cycles,2
+tcam_top.b0,bench_key_to_result_cycles,11
+tcam_top.b0,bench_lookups_per_mcycle,992187
+tcam_top.b0,cell_area_um2,3459.83
+tcam_top.b0,core_area_um2,481953
+tcam_top.b0,die_area_um2,487979
+tcam_top.b0,eco_changed_pct,0.946052
+tcam_top.b0,excepted_endpoints,10808
+tcam_top.b0,exceptions,14
+tcam_top.b0,hold_slack_ns,0.010436
+tcam_top.b0,max_delays_ns,14.8333
+tcam_top.b0,multicycles,3
+tcam_top.b0,period_ns,0.8333
+tcam_top.b0,power_mw,785.156
+tcam_top.b0,setup_slack_ns,0.015896
+tcam_top.b0,synth_cells,9638
+tcam_top.b0,timed_endpoints,23812
+tcam_top.b0,wire_length_um,664096
