@@ -1,5 +1,5 @@
 Top release run from a clean checkout: SIGNOFF PASS
-==================================================
+===================================================
 
 The same clean ``make signoff`` of ``2204576`` as part-signoff-6 ran
 ``signoff run signoff/tcam_top.toml --release`` once the partition's run had
