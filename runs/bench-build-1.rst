@@ -17,7 +17,7 @@ from ``rule_key`` and ``range_key``) gave most of the file::
     9216  if ((NU != __Vfunc_rule_key__N__twin)) {
     6912  __Vfunc_rule_key__N__values[NU] = vlSelfRef.__PVT__value_pool[NU][NU];
 
-The eleven helper functions that read no variable of the module are now kept
+The eleven functions that read no variable of the module are now kept
 out of line (``9bee4f0``). Functions that read the module's tables, such as
 ``rule_key``, can't be, and stay inlined. The bench's behaviour is unchanged.
 

@@ -61,4 +61,4 @@ The B0 layout picture drawn from the round's DEFs is byte-equal to
 ``img/top-final-6.png``, since no cell moved.
 
 This run wrote B0's figures to ``runs/signoff.csv``. B0's release runs, which
-compare with them, were not made in this session.
+compare with them, have not been made yet.

@@ -45,7 +45,7 @@ top-signoff-4,tcam_top,signoff,41.0,0,10.4,0,0,3459.8,25580,"clean make signoff 
 b0-round-1,tcam_part,eco,32.2,0,14.8,0,0,,28611,"4 Vt swaps (0.014%); sign-off timing, frozen and goals pass at 833.3 ps (--only); equal to A0 register by register"
 b0-round-1,tcam_top,eco,15.9,0,10.4,0,0,,25580,"242 Vt swaps on port paths (0.95%); sign-off timing and frozen pass at 833.3 ps (--only); flat +31.3 / +10.4 ps; equal to A0 register by register"
 top-signoff-5,tcam_top,signoff,41.0,0,10.4,0,0,3459.8,25580,"top-signoff-4 repeated on the clean build without the stale pending row: SIGNOFF PASS; power 764.4 mW with 176.2 mW per partition, IR 1.33%; mutants 28 of 30 and 20 of 20"
-bench-build-1,tcam_top,bench,,,,,,,,"bench build: pure helper functions out of line, C++ of the bench module 22.1 MB -> 3.5 MB; --only bench,coverage passes in 2 min 53 s"
+bench-build-1,tcam_top,bench,,,,,,,,"bench build: pure functions out of line, C++ of the bench module 22.1 MB -> 3.5 MB; --only bench,coverage passes in 2 min 53 s"
 part-signoff-6,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"clean make signoff of 2204576, release run (--release): SIGNOFF PASS, record 18 of 18; power 176.2 mW, IR 0.65%; mutants 29 of 30 and 19 of 20; 49 min (same in the run of 9bee4f0)"
 top-signoff-6,tcam_top,signoff,41.0,0,10.4,0,0,3459.8,25580,"clean make signoff of 2204576, release run (--release): SIGNOFF PASS, record 19 of 19; power 764.4 mW with 176.2 mW per partition, IR 1.33%; mutants 28 of 30 and 20 of 20; 46 min (same in the run of 9bee4f0)"
 part-b0-signoff-1,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"clean make signoff of 2204576, first whole run of tcam_part.b0 at 833.3 ps (--record): SIGNOFF PASS; 4 Vt swaps (0.014%); power 180.9 mW, IR 0.68%; frozen 6 of 6"

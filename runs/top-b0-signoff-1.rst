@@ -54,4 +54,4 @@ survivors are those of top-signoff-6. The B0 layout picture drawn from the
 round's DEFs is byte-equal to ``img/top-final-6.png``, since no cell moved.
 
 This run wrote B0's figures to ``runs/signoff.csv``. B0's release runs, which
-compare with them, were not made in this session.
+compare with them, have not been made yet.
