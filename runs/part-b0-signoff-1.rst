@@ -60,5 +60,5 @@ previous build's B0 database (180.9 mW at 833.3 ps).
 The B0 layout picture drawn from the round's DEFs is byte-equal to
 ``img/top-final-6.png``, since no cell moved.
 
-This run wrote B0's figures to ``runs/signoff.csv``. B0's release runs, which
-compare with them, have not been made yet.
+This run wrote B0's figures to ``runs/signoff.csv``. B0's first release
+runs, which compare with them, are in release-1.

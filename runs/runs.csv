@@ -50,3 +50,7 @@ part-signoff-6,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"clean make signof
 top-signoff-6,tcam_top,signoff,41.0,0,10.4,0,0,3459.8,25580,"clean make signoff of 2204576, release run (--release): SIGNOFF PASS, record 19 of 19; power 764.4 mW with 176.2 mW per partition, IR 1.33%; mutants 28 of 30 and 20 of 20; 46 min (same in the run of 9bee4f0)"
 part-b0-signoff-1,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"clean make signoff of 2204576, first whole run of tcam_part.b0 at 833.3 ps (--record): SIGNOFF PASS; 4 Vt swaps (0.014%); power 180.9 mW, IR 0.68%; frozen 6 of 6"
 top-b0-signoff-1,tcam_top,signoff,15.9,0,10.4,0,0,3459.8,25580,"clean make signoff of 2204576, first whole run of tcam_top.b0 at 833.3 ps (--record): SIGNOFF PASS; 242 Vt swaps (0.95%); power 785.2 mW with 180.9 mW per partition, IR 1.39%; levels finds part-b0-signoff-1"
+part-signoff-7,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"release-1: clean make signoff of a088109, release run (--release): SIGNOFF PASS, record 18 of 18; figures and input hashes equal to part-signoff-6"
+top-signoff-7,tcam_top,signoff,41.0,0,10.4,0,0,3459.8,25580,"release-1: clean make signoff of a088109, release run (--release): SIGNOFF PASS, record 19 of 19; figures and input hashes equal to top-signoff-6"
+part-b0-signoff-2,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"release-1: clean make signoff of a088109, first release run of tcam_part.b0 at 833.3 ps: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, eco_changed_pct 0.014"
+top-b0-signoff-2,tcam_top,signoff,15.9,0,10.4,0,0,3459.8,25580,"release-1: clean make signoff of a088109, first release run of tcam_top.b0 at 833.3 ps: SIGNOFF PASS, record 20 of 20, frozen 6 of 6, eco_changed_pct 0.95"

@@ -53,5 +53,5 @@ same at both periods, so the 36.2 ps cut of the period falls on it. The
 survivors are those of top-signoff-6. The B0 layout picture drawn from the
 round's DEFs is byte-equal to ``img/top-final-6.png``, since no cell moved.
 
-This run wrote B0's figures to ``runs/signoff.csv``. B0's release runs, which
-compare with them, have not been made yet.
+This run wrote B0's figures to ``runs/signoff.csv``. B0's first release
+runs, which compare with them, are in release-1.
