@@ -23,7 +23,10 @@ define stamp
 endef
 
 # slow corner libraries
+# The layout scripts read the flow's home from the environment, so it is
+# exported with its default.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VT_ORDER ?= LVT RVT SLVT
 vt_suffix = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
