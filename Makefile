@@ -54,7 +54,7 @@ B0_CHECKS = SIGNOFF_OUT=$(BUILD)/signoff CHECKS_DIR=$(BUILD)/checks_b0 PIPE_PERI
 A0_SIGNOFF_MODE ?= --record
 B0_SIGNOFF_MODE ?= --record
 
-signoff: tcam_part tcam_top
+signoff: tcam_part tcam_top $(HANDOFF)/a0/pin_order.rst
 	status=0; \
 	$(SIGNOFF) run signoff/tcam_part.toml $(A0_SIGNOFF_MODE) || status=1; \
 	$(SIGNOFF) run signoff/tcam_top.toml $(A0_SIGNOFF_MODE) || status=1; \

@@ -87,3 +87,9 @@ reason = "a ring-side entry is held while its request toggle crosses, and the pi
 [[rebuilt]]
 committed = "signoff/tcam_top.power.toml"
 built = "build/tcam_top/pdn/power_sources.toml"
+
+# The pin order that Integration notes include is generated from A0's final
+# DEFs of both levels; make builds it before this run.
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/handoff/a0/pin_order.rst"
