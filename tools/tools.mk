@@ -5,7 +5,7 @@ EQCHECK := eqcheck
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 .SECONDEXPANSION:
-.PHONY: synth bench xprop xprop-bad eqcheck eqcheck-b0 eqcheck-b0-bad equiv FORCE
+.PHONY: synth bench xprop xprop-bad eqcheck eqcheck-b0 eqcheck-b0-bad eqcheck-c0 eqcheck-c0-bad equiv FORCE
 
 SYNTH_WORK := $(BUILD)/synth_work
 comma := ,
@@ -207,21 +207,22 @@ $(BUILD)/$(1)/eqcheck/pass: $(BUILD)/$(1)/eqcheck/inputs.sha256
 endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
 
-# equivalence of each B0 round with the frozen A0 netlist
+# equivalence of each ECO revision (B0, C0) with the frozen A0 netlist
 # The reference is A0's routed netlist, with the partition a black box at the
 # top, declared by its ports alone. Registers are paired one to one, so that
 # a round can neither add nor drop one, and the scan chains are compared too,
-# since B0 keeps them.
+# since the rounds keep them.
 PART_STUB = perl -ne 'print if /^module/../\);\s*$$/ or /^\s*(input|output)\b/; END { print "endmodule\n" }'
-define eqcheck_b0_rules
-.PHONY: eqcheck-b0-$(1)
-eqcheck-b0: eqcheck-b0-$(1)
-eqcheck-b0-$(1): $(BUILD)/b0/$(1)/eqcheck/pass
+# $(1) level, $(2) revision
+define eqcheck_eco_rules
+.PHONY: eqcheck-$(2)-$(1)
+eqcheck-$(2): eqcheck-$(2)-$(1)
+eqcheck-$(2)-$(1): $(BUILD)/$(2)/$(1)/eqcheck/pass
 
-$(BUILD)/b0/$(1)/eqcheck/inputs.sha256: FORCE
-	$$(call stamp,$(BUILD)/$(1)/final/$(1).v $(BUILD)/b0/$(1)/final/$(1).v $$($(1)_MACRO_LIBS),$$(SLOW_LIBS) $$(EQ_WALL_S))
+$(BUILD)/$(2)/$(1)/eqcheck/inputs.sha256: FORCE
+	$$(call stamp,$(BUILD)/$(1)/final/$(1).v $(BUILD)/$(2)/$(1)/final/$(1).v $$($(1)_MACRO_LIBS),$$(SLOW_LIBS) $$(EQ_WALL_S))
 
-$(BUILD)/b0/$(1)/eqcheck/pass: $(BUILD)/b0/$(1)/eqcheck/inputs.sha256
+$(BUILD)/$(2)/$(1)/eqcheck/pass: $(BUILD)/$(2)/$(1)/eqcheck/inputs.sha256
 	rm -rf $$(@D)/run $$@
 	mkdir -p $$(@D)/run/in
 	@$$(if $$(filter tcam_top,$(1)),$$(PART_STUB) $(BUILD)/tcam_part/final/tcam_part.v > $$(@D)/run/tcam_part_box.v)
@@ -229,7 +230,7 @@ $(BUILD)/b0/$(1)/eqcheck/pass: $(BUILD)/b0/$(1)/eqcheck/inputs.sha256
 	  $$(if $$(filter tcam_top,$(1)),--blackbox tcam_part $$(@D)/run/tcam_part_box.v) \
 	  --findings $$(@D)/run/in/ref.findings -o $$(@D)/run/in/ref.v $(BUILD)/$(1)/final/$(1).v > $$(@D)/run/ref.log 2>&1 \
 	  || { tail -5 $$(@D)/run/ref.log; exit 1; }
-	@cp $(BUILD)/b0/$(1)/final/$(1).v $$(@D)/run/in/net.v
+	@cp $(BUILD)/$(2)/$(1)/final/$(1).v $$(@D)/run/in/net.v
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -250,20 +251,26 @@ $(BUILD)/b0/$(1)/eqcheck/pass: $(BUILD)/b0/$(1)/eqcheck/inputs.sha256
 	tail -n 1 $$(@D)/run/run.log
 	touch $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_b0_rules,$(level))))
+$(foreach revision,b0 c0,$(foreach level,$(LEVELS),$(eval $(call eqcheck_eco_rules,$(level),$(revision)))))
 
-# The bad case turns the first AND2x2 of the partition's B0 netlist into an
-# OR2x2, with the good run's reference and job: the checker must refuse it.
-EQ_BAD_DIR = $(BUILD)/b0/tcam_part/eqcheck_bad
-eqcheck-b0-bad: $(BUILD)/b0/tcam_part/eqcheck/pass
-	@rm -rf $(EQ_BAD_DIR)
-	@mkdir -p $(EQ_BAD_DIR)/in
-	@cp $(BUILD)/b0/tcam_part/eqcheck/run/job.yaml $(EQ_BAD_DIR)/
-	@cp $(BUILD)/b0/tcam_part/eqcheck/run/in/ref.v $(BUILD)/b0/tcam_part/eqcheck/run/in/ref.v.boxes $(EQ_BAD_DIR)/in/
-	@perl -pe 'if (!$$done && s/^(\s*)AND2x2_ASAP7_75t_R\b/$${1}OR2x2_ASAP7_75t_R/) { $$done = 1 }' \
-	  $(BUILD)/b0/tcam_part/final/tcam_part.v > $(EQ_BAD_DIR)/in/net.v
-	@! cmp -s $(BUILD)/b0/tcam_part/final/tcam_part.v $(EQ_BAD_DIR)/in/net.v || { echo "no AND2x2 to change"; exit 1; }
-	@cd $(EQ_BAD_DIR) && cd -P . && if $(EQCHECK) --config job.yaml > run.log 2>&1; then \
+# The bad case turns the first AND2x2 of the partition's netlist of the
+# revision into an OR2x2, with the good run's reference and job: the checker
+# must refuse it.
+# $(1) revision
+define eqcheck_eco_bad_rules
+eqcheck-$(1)-bad: $(BUILD)/$(1)/tcam_part/eqcheck/pass
+	@rm -rf $(BUILD)/$(1)/tcam_part/eqcheck_bad
+	@mkdir -p $(BUILD)/$(1)/tcam_part/eqcheck_bad/in
+	@cp $(BUILD)/$(1)/tcam_part/eqcheck/run/job.yaml $(BUILD)/$(1)/tcam_part/eqcheck_bad/
+	@cp $(BUILD)/$(1)/tcam_part/eqcheck/run/in/ref.v $(BUILD)/$(1)/tcam_part/eqcheck/run/in/ref.v.boxes \
+	  $(BUILD)/$(1)/tcam_part/eqcheck_bad/in/
+	@perl -pe 'if (!$$$$done && s/^(\s*)AND2x2_ASAP7_75t_R\b/$$$${1}OR2x2_ASAP7_75t_R/) { $$$$done = 1 }' \
+	  $(BUILD)/$(1)/tcam_part/final/tcam_part.v > $(BUILD)/$(1)/tcam_part/eqcheck_bad/in/net.v
+	@! cmp -s $(BUILD)/$(1)/tcam_part/final/tcam_part.v $(BUILD)/$(1)/tcam_part/eqcheck_bad/in/net.v \
+	  || { echo "no AND2x2 to change"; exit 1; }
+	@cd $(BUILD)/$(1)/tcam_part/eqcheck_bad && cd -P . && if $(EQCHECK) --config job.yaml > run.log 2>&1; then \
 	  tail -n 1 run.log; echo "the equivalence check passed a changed netlist"; exit 1; fi
-	@grep -i 'verdict' $(EQ_BAD_DIR)/run.log | tail -n 1
+	@grep -i 'verdict' $(BUILD)/$(1)/tcam_part/eqcheck_bad/run.log | tail -n 1
 	@echo "the equivalence check failed the changed netlist, as it must"
+endef
+$(foreach revision,b0 c0,$(eval $(call eqcheck_eco_bad_rules,$(revision))))
