@@ -25,7 +25,12 @@ documents that are listed as DR-15 to DR-17. The plan of revision B0 had a
 round of its own before its rounds were signed off, which recomputed the
 instance budget and the SLVT share, timed hold at FF after the swaps, and
 looked at the room in the partition's channel 2. Its faults are DR-18 to
-DR-23.
+DR-23. The plan of speed grade C0 was read against the requirements before
+its rounds were signed off, with sign-off's timing group on the trial round
+and the layout tool on B0's parasitics. It worked hold at FF after the SLVT
+swaps, the SLVT share, the instance count from A0, the routing room in the
+partition and in the top's header region, and the drop at 1.25 GHz. Its
+faults are DR-24 to DR-29.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +279,58 @@ DR-23.
      - low
      - The plan names ``part-route-5``, and the table has the rows.
      - none needed
+   * - DR-24
+     - The round scripts' defaults were B0's (LVT first, 20 ps target), and
+       only round 1 was given C0's settings. A second round of the top on
+       those defaults would find 503 port ends under 20 ps on its own
+       extraction, with 432 changes left in the 6% budget, and no round
+       counted its changes from A0.
+     - medium
+     - C0's method and targets are the scripts' defaults, and each round
+       counts its changes from A0's netlist as sign-off does and stops
+       before 6%.
+     - the round's ``budget.rpt``, and sign-off's goal ``eco_changed_pct`` in
+       the C0 runs
+   * - DR-25
+     - No make target ran C0's sign-off or its own checks. The layout
+       comparison named B0's DEFs, and ``make signoff`` covered A0 and B0
+       only.
+     - medium
+     - ``make signoff`` runs the C0 rounds, their equivalence, both C0
+       configurations and the own checks on C0's netlists, parasitics and
+       DEFs, and the layout comparison takes the revision.
+     - ``make signoff`` (status of each configuration and each revision's
+       checks)
+   * - DR-26
+     - The plan read the 64.9 ps that the tree takes from the header bus as
+       an early branch. The port register is at the mean arrival (515.5 ps);
+       the figure is OCV at the reference register (38 ps late) and at the
+       capture register (26 ps early), so a later branch would gain almost
+       nothing.
+     - low
+     - Specification, Speed grade C0 gives the OCV account, and no fix
+       moves the port registers.
+     - none needed: a figure of the plan
+   * - DR-27
+     - The time left inside the block at 800 ps was given without the 25 ps
+       uncertainty (425 ps and 345 ps), against the rule of Integration
+       notes, Port budgets (400 ps and 320 ps), which had no C0 column.
+     - low
+     - The plan uses the notes' rule, and the notes have a C0 column.
+     - none needed
+   * - DR-28
+     - The plan asked for a global route without overflow before detailed
+       routing, but no script said how that is held.
+     - low
+     - The rounds' global route runs without ``-allow_congestion``, so the
+       router stops the round on overflow.
+     - the router's own check; step 2 did not run in C0's round, so it was
+       not seen to act
+   * - DR-29
+     - Later rounds were to start from the round before's own extraction,
+       which reads the top's port ends 2 to 7 ps below sign-off and would
+       buy swaps that sign-off does not need.
+     - low
+     - Every round starts from sign-off's extraction of the database before
+       it, run alone (``--only parasitics``) between rounds.
+     - the make rules of the rounds; only round 1 ran for C0

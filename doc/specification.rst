@@ -1143,3 +1143,251 @@ bound by the frozen tree's latency, its best figure and its cause stay in
 round's report names the paths and the A0 layout change that would give the
 margin. Such a change is made only in A0's layout scripts, before release,
 with the RTL frozen, and A0 is then signed off again.
+
+Speed grade C0
+--------------
+
+C0 runs the pipe clock at 1.25 GHz (800.0 ps). With table writes at one slot
+in 128 it carries 1,240 M lookups per second, 4% above the 1,190 Mpps of eight
+100GbE ports at minimum size, where B0 has about 0.01% to spare. C0 is made
+like B0, by timing ECO rounds, but on B0's final routed databases. It has A0's
+function, pins, floorplan, memories, clock tree and clock gates, and no flop is
+added, so the latency stays at 11 cycles and the scan chains stay as they are.
+A0's and B0's scripts, settings and databases are not changed, so make still
+builds both as released.
+
+Constraints and budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is timed at SS with 5% OCV and 25 ps of uncertainty, hold at FF with
+8 ps. The top's port budgets are the absolute ones of Integration notes, Port
+budgets (375 ps outside the block on ``key_*``, 335 ps on ``res_*``, 455 ps on
+the header bus and 1.6 ns on the ring), as at A0 and B0. At 800 ps, less the 25 ps of
+uncertainty, this leaves 400 ps inside the block from ``key_*`` and 320 ps
+from ``hdr_in``. The
+partition's port budgets follow the period (40% kept by the top on the way in,
+55% on the way out), which gives 480 ps and 360 ps at 800 ps.
+
+Changes are counted from A0, with B0's swaps included, as sign-off's goal
+``eco_changed_pct`` counts them on the final A0 DEF. Cells may be resized,
+swapped to another Vt, added and moved. The SLVT share stays at most 32% of
+each level's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - A0 cells
+     - 6%
+     - Used by B0
+     - Left for C0
+     - SLVT share in B0
+   * - ``tcam_part``
+     - 28,611
+     - 1,716
+     - 4
+     - 1,712
+     - 6.6%
+   * - ``tcam_top``
+     - 25,580
+     - 1,534
+     - 242
+     - 1,292
+     - 14.0%
+
+B0 at C0's period
+~~~~~~~~~~~~~~~~~
+
+B0's final databases were timed at 800.0 ps by sign-off's timing group alone,
+in the C0 configurations with B0's DEF, GDS and partition views given in place
+of C0's (c0-base-1). Each level was timed alone with sign-off's extraction,
+and flat timing (``make flat-timing`` with ``PIPE_PERIOD_PS=800.0``) linked
+B0's netlists and sign-off's parasitics of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, SS (ps)
+     - Ends under 0
+     - Hold, FF (ps)
+   * - ``tcam_part``
+     - -1.1
+     - 1 of 14,210
+     - +14.8
+   * - ``tcam_top``, on B0's partition views
+     - -17.4
+     - 510 of 11,268
+     - +10.4
+   * - flat, functional mode
+     - -2.0
+     - 77
+     - +10.4
+
+The top also fails the partition view's minimum period, 812.3 ps at B0, by
+12.3 ps at each of the four instances. The view states the partition's own
+worst internal path, so it follows the partition's round.
+
+The ends were put in classes by where their worst path starts and ends, timed
+by the layout tool on the same parasitics. The table gives the ends under
+20 ps of setup, and the worst end of each class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ends under 20 ps
+     - Worst (ps)
+   * - top, ``hdr_in`` to ``hdr_stage1_q``
+     - 520
+     - -13.3
+   * - top, ``key_data`` to the K1 registers
+     - 26
+     - -10.7
+   * - top, registers to ``res_*``
+     - 0
+     - +87.8
+   * - top, ``hdr_out``
+     - 0
+     - +57.6
+   * - top, into the partitions through the spine
+     - 0
+     - +117.7
+   * - top, out of the partitions through the spine
+     - 0
+     - +84.6
+   * - partition, from its input ports (``key_valid``, ``wr_*``)
+     - 0
+     - +45.0
+   * - partition, to its output ports (``res_*``)
+     - 0
+     - +104.8
+   * - partition, register to memory (``ram_sel_q`` to ``wd_in``)
+     - 31
+     - -1.5
+   * - partition, memory read (memory to register, P2)
+     - 0
+     - +73.4
+   * - register to register, partition and top
+     - 0
+     - +40.4 and +26.1
+   * - top, register to action memory
+     - 0
+     - +40.4
+   * - hold at FF, both levels
+     - 0 under 10 ps
+     - +14.8 and +10.4 (sign-off)
+
+The layout tool reads the top's port ends about 4 ps above sign-off on the
+same parasitics (-13.3 against -17.4 ps), so the top's round aims 10 ps above
+zero in the layout tool.
+
+What the frozen tree takes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts the input budgets from the clock at a reference register that
+sits at the mean arrival of the port registers, 515.5 ps at SS. The launch is
+taken at that register's late arrival, 553.7 ps with the 5% late derate, and
+the capture at the port register's early arrival, 488.8 ps for
+``hdr_stage1_q[423]`` with the 5% early derate, against about 514.5 ps
+without it. That register is at the mean as well, so the 64.9 ps that the tree
+takes from the header bus at 800 ps is OCV on both sides of a shared clock
+path that gets no common-path credit, about 38 ps late and 26 ps early. It
+grows with the tree's latency and not with the period, so it costs C0 what it
+cost B0. Of the 320 ps that the bus keeps inside the block, 242.4 ps is left
+after it and the register's 12.7 ps setup time for the input buffer and the
+hold buffers, which take 260 ps at RVT. The hold buffers are there because A0
+gave the port registers 30 ps of hold margin. A later clock branch for the
+port registers would gain almost nothing, since the derate scales with the
+whole latency. The tree stays, so the port paths must get faster.
+
+The partition's memory read path keeps 73.4 ps at 800 ps. Its memory output
+is 240 ps (218 ps and the 10% derate), so the path would bind at about 727 ps.
+The memory write data path (``ram_sel_q`` to ``wd_in``, with the memory's
+50 ps setup time) is the partition's worst, -1.5 ps.
+
+Fixes and cost
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fix
+     - Cost (cells)
+   * - partition, register to memory
+     - RVT to LVT swaps on the ``ram_sel_q`` fan-out, aimed 30 ps above zero
+       in the layout tool, so that the partition view's minimum period stays
+       clear of 800 ps
+     - 2 in the trial round
+   * - top, ``hdr_in`` and ``key_data``
+     - SLVT swaps of the slowest cells of each path (the input buffer and the
+       hold buffers), the slowest first, each taken back if its end's hold
+       slack at FF falls under 10 ps
+     - 901 in the trial round
+   * - every other class
+     - none
+     - 0
+
+An RVT to LVT swap gains about 5 ps on a hold buffer at SS and an SLVT swap
+about 8 ps, against 2 ps and 3 ps at FF (BUFx2, light load). A port end
+needs up to 24 ps, so LVT swaps from the end backwards took 1,902 cells in a
+trial aimed 20 ps above zero, which with B0's 242 is more than the top's 6%.
+SLVT swaps by gain took 901. Sign-off counts a cell that B0 and C0 both
+swapped once (41 of the 901), so C0 changes 1,102 cells of A0's top (4.3%)
+and 6 of the partition's (0.02%), and the top's SLVT share goes from 14.0% to
+17.5%. Each round counts its changes from A0's netlist as sign-off does and
+stops before 6%.
+
+Sign-off and the layout tool read the port ends differently on the same
+parasitics, because the layout tool picks the reference register before the
+parasitics are read: setup 4.1 ps higher and hold 6.5 ps lower in the layout
+tool. The 10 ps hold floor of the swaps is therefore about 16.5 ps in
+sign-off. After the trial swaps the ``hdr_in`` ends keep +32.3 ps of hold at
+FF in sign-off and the ``key_data`` ends +51.2 ps, and the partition's
+``ram_sel_q`` to ``wd_in`` ends +25.3 ps.
+
+Only where swaps fall short are cells sized, added and moved, by the layout
+tool's repair with SLVT barred, as in B0. New and changed cells are legalised
+with every other cell locked, and the global route runs without
+``-allow_congestion``, so the router stops the round on any overflow before
+detailed routing. The partition has room for added cells (no 10 um bin above
+42% cell area). The top's header region does not: its central bins are 91%
+to 98% full, and 521 of the trial's swapped cells are in them, so a repair of
+the port paths there would need cells legalised at the region's ends.
+
+The static drop rises with the clock. B0 has 0.68% in the partition and
+1.39% at the top, of 1.5%. The drop is linear in the currents, so scaling
+B0's powers by 833.3/800 gives about 0.70% and 1.42% to 1.44% with the
+memory powers of the requirements at 1.2 GHz, and 0.71% and 1.45% with them
+scaled to 1.25 GHz. The SLVT swaps add about 0.01 mW of leakage. Sign-off
+uses the requirements' memory powers at 1.2 GHz, and the drop with them
+scaled is given beside it.
+
+Rounds
+~~~~~~
+
+A round reads the routed database before it and the parasitics that sign-off
+extracted from that database, and holds the clock nets, the registers, the
+clock gates and the memories. Its own extraction afterwards reads the top's
+port ends 2 to 7 ps below sign-off, so it is only a report. It
+then works in the two steps of Revision B0, with the swaps and targets given
+above, writes the database, the DEF, the netlist, the GDS and its own
+extraction, and lists its changes by kind. The partition's round comes first,
+and the top's is timed on the partition's C0 views.
+
+Each round's netlist is proved equal to A0's routed netlist by the
+equivalence checker, register by register, scan chains included. Each level
+then has a whole sign-off run in its C0 configuration. It includes the level's
+locked limits, times both modes with the pipe clock at 800.0 ps, runs the
+power workload at 800.0 ps, and holds a ``[frozen]`` table whose start is
+A0's final DEF (logic, ports, pins, pin order, outline and clock tree must
+stay). Its goals are ``period_ns`` of at most 0.8000 and ``eco_changed_pct``
+of at most 6. Flat timing at 800.0 ps, the scan shift through all chains, the
+SLVT share and the comparison of each C0 DEF with A0's die, rows, fixed
+cells, blockages and supply wiring are checked by the project's own scripts.
+
+A class that three well-founded rounds miss stays in ``signoff/pending`` with
+its best figure and cause, and its round report names the paths, their limit
+and the A0 layout change that would give the margin. A0 is released, so that
+change is not made for C0.
