@@ -12,6 +12,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include eco/c0.mk
+include flow/drop.mk
 include flow/handoff.mk
 
 # continuous integration
@@ -35,35 +37,34 @@ ci-early: tcam_part-place synth-tcam_top
 ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad check-b0-layout-bad survivor-proof-bad
 
 # sign-off
-# Every level of A0 is built to GDS, the sign-off command runs on the
-# partition and on the top, and the project's own checks follow. B0's rounds
-# then start from A0's routed databases and sign-off's parasitics, and B0 is
-# judged in the same way. Each step runs even when an earlier one fails, so
-# that one run lists every miss.
-B0_CHECKS = SIGNOFF_OUT=$(BUILD)/signoff CHECKS_DIR=$(BUILD)/checks_b0 PIPE_PERIOD_PS=$(B0_PERIOD_PS) \
-  FINAL_NETLIST_tcam_part=$(BUILD)/signoff/tcam_part.b0/layout/final.v \
-  FINAL_NETLIST_tcam_top=$(BUILD)/signoff/tcam_top.b0/layout/final.v \
-  FINAL_SPEF_tcam_part=$(BUILD)/signoff/tcam_part.b0/parasitics/CORNER.spef \
-  FINAL_SPEF_tcam_top=$(BUILD)/signoff/tcam_top.b0/parasitics/CORNER.spef \
-  FINAL_DEF_tcam_part=$(B0_BUILD)/tcam_part/final/tcam_part.def \
-  FINAL_DEF_tcam_top=$(B0_BUILD)/tcam_top/final/tcam_top.def
-
-# A run either writes its figures to the record (--record) or, as a release,
-# compares them with it and lets nothing stay open (--release). The two can't
-# be combined, so a revision is released once its record is committed.
+# flow/signoff.mk runs the sign-off command on both levels of A0, B0 and C0
+# and the project's own checks on each revision, side by side where the
+# order allows. A run either writes its figures to the record (--record) or,
+# as a release, compares them with it and lets nothing stay open (--release).
+# The two can't be combined, so a revision is released once its record is
+# committed.
 A0_SIGNOFF_MODE ?= --record
 B0_SIGNOFF_MODE ?= --record
 
-signoff: tcam_part tcam_top $(HANDOFF)/a0/pin_order.rst
-	status=0; \
-	$(SIGNOFF) run signoff/tcam_part.toml $(A0_SIGNOFF_MODE) || status=1; \
-	$(SIGNOFF) run signoff/tcam_top.toml $(A0_SIGNOFF_MODE) || status=1; \
-	$(MAKE) -k signoff-own xprop || status=1; \
-	$(MAKE) b0 eqcheck-b0 eqcheck-b0-bad || status=1; \
-	$(SIGNOFF) run signoff/tcam_part.b0.toml $(B0_SIGNOFF_MODE) || status=1; \
-	$(SIGNOFF) run signoff/tcam_top.b0.toml $(B0_SIGNOFF_MODE) || status=1; \
-	$(MAKE) -k scan-shift flat-timing check-targets check-b0-layout $(B0_CHECKS) || status=1; \
-	exit $$status
+# own checks of the ECO revisions, on sign-off's netlists and parasitics
+# $(call eco_checks,REVISION,PERIOD_PS)
+eco_checks = SIGNOFF_OUT=$(BUILD)/signoff CHECKS_DIR=$(BUILD)/checks_$(1) PIPE_PERIOD_PS=$(2) ECO_REVISION=$(1) \
+  FINAL_NETLIST_tcam_part=$(BUILD)/signoff/tcam_part.$(1)/layout/final.v \
+  FINAL_NETLIST_tcam_top=$(BUILD)/signoff/tcam_top.$(1)/layout/final.v \
+  FINAL_SPEF_tcam_part=$(BUILD)/signoff/tcam_part.$(1)/parasitics/CORNER.spef \
+  FINAL_SPEF_tcam_top=$(BUILD)/signoff/tcam_top.$(1)/parasitics/CORNER.spef \
+  FINAL_DEF_tcam_part=$(BUILD)/$(1)/tcam_part/final/tcam_part.def \
+  FINAL_DEF_tcam_top=$(BUILD)/$(1)/tcam_top/final/tcam_top.def
+B0_CHECKS = $(call eco_checks,b0,$(B0_PERIOD_PS))
+C0_CHECKS = $(call eco_checks,c0,$(C0_PERIOD_PS))
+include flow/signoff.mk
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	-$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-runs SIGNOFF_SCHEDULE=1 A0_SIGNOFF=$(EXTRACTED)
+	@status=0; for step in $(SIGNOFF_CONFIGS) own-a0 own-b0 own-c0; do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$step.status 2>/dev/null || echo "not run"); \
+	  echo "$$step: $$result"; [ "$$result" = 0 ] || status=1; done; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -138,19 +138,22 @@ check-targets-bad:
 	  || { echo "the target check passed the SLVT share"; exit 1; }
 	@echo "the target check failed the bad outline and threshold mix, as it must"
 
-# B0's frozen layout
+# frozen layout of B0 and C0
 # Sign-off's frozen check covers logic, pins, outline and clock tree. This
-# one holds the rest of what B0 may not change: the die, the rows, every fixed
-# cell (memories and taps), the blockages and the supply wiring.
+# one holds the rest of what an ECO revision may not change: the die, the
+# rows, every fixed cell (memories and taps), the blockages and the supply
+# wiring, against A0's final DEFs.
+ECO_REVISION ?= b0
 B0_LAYOUT_CASE := $(FLOW_ROOT)/tests/cases/b0_layout_bad
-.PHONY: check-b0-layout check-b0-layout-bad
+.PHONY: check-eco-layout check-b0-layout check-b0-layout-bad
+check-b0-layout: check-eco-layout
 
-check-b0-layout:
+check-eco-layout:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) $(FLOW_ROOT)/scripts/check_b0_layout.py \
-	  --level tcam_part=$(BUILD)/tcam_part/final/tcam_part.def,$(BUILD)/b0/tcam_part/final/tcam_part.def \
-	  --level tcam_top=$(BUILD)/tcam_top/final/tcam_top.def,$(BUILD)/b0/tcam_top/final/tcam_top.def \
-	  > $(CHECKS_DIR)/b0_layout.log; status=$$?; cat $(CHECKS_DIR)/b0_layout.log; exit $$status
+	  --level tcam_part=$(BUILD)/tcam_part/final/tcam_part.def,$(BUILD)/$(ECO_REVISION)/tcam_part/final/tcam_part.def \
+	  --level tcam_top=$(BUILD)/tcam_top/final/tcam_top.def,$(BUILD)/$(ECO_REVISION)/tcam_top/final/tcam_top.def \
+	  > $(CHECKS_DIR)/$(ECO_REVISION)_layout.log; status=$$?; cat $(CHECKS_DIR)/$(ECO_REVISION)_layout.log; exit $$status
 
 # The bad case moves a memory by one site and drops a supply strap: the check
 # must exit 1 and name both.

@@ -1,0 +1,76 @@
+# sign-off of every revision
+# A0 is built to GDS, B0's rounds start from A0's routed databases and C0's
+# from B0's, each timed on the parasitics that sign-off extracts from the
+# database before. That extraction is run alone (--only parasitics) as soon
+# as its database is written, so that the rounds need not wait for the whole
+# runs. The whole runs then go side by side, each on SIGNOFF_JOBS cores, and
+# a revision's top runs only after its partition's run has ended. Each run
+# and each revision's own checks leave a status file, and every step runs
+# even when an earlier one fails, so that one run lists every miss.
+SIGNOFF_STATUS := $(BUILD)/signoff_status
+SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 4
+SPEF_JOBS ?= 2
+EXTRACTED := $(BUILD)/extracted
+C0_SIGNOFF_MODE ?= --record
+signoff_mode_a0 = $(A0_SIGNOFF_MODE)
+signoff_mode_b0 = $(B0_SIGNOFF_MODE)
+signoff_mode_c0 = $(C0_SIGNOFF_MODE)
+SIGNOFF_CONFIGS := tcam_part tcam_top tcam_part.b0 tcam_top.b0 tcam_part.c0 tcam_top.c0
+
+.PHONY: signoff-runs $(foreach revision,a0 b0 c0,own-$(revision))
+signoff-runs: $(SIGNOFF_CONFIGS:%=$(SIGNOFF_STATUS)/%.status) $(foreach revision,a0 b0 c0,$(SIGNOFF_STATUS)/own-$(revision).status)
+
+# sign-off's extraction alone
+# $(1) configuration, $(2) database it needs
+define extracted_rules
+$(EXTRACTED)/$(1)/done: $(2)
+	@rm -f $$@
+	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j $$(SPEF_JOBS) --out $$(@D) > $$(@D).log 2>&1 \
+	  || { tail -n 5 $$(@D).log; exit 1; }
+	touch $$@
+endef
+$(eval $(call extracted_rules,tcam_part,tcam_part))
+$(eval $(call extracted_rules,tcam_top,tcam_top))
+$(eval $(call extracted_rules,tcam_part.b0,b0-tcam_part))
+$(eval $(call extracted_rules,tcam_top.b0,b0-tcam_top))
+
+# The rounds read that extraction, and start once it is written.
+$(B0_BUILD)/tcam_part/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_part/done)
+$(B0_BUILD)/tcam_top/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_top/done)
+$(C0_BUILD)/tcam_part/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_part.b0/done)
+$(C0_BUILD)/tcam_top/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_top.b0/done)
+
+# A top's round is timed on its partition's views of the same revision.
+$(B0_BUILD)/tcam_top/round1/inputs.sha256: $(b0_part_views) $(B0_BUILD)/tcam_part/final/tcam_part.odb
+
+# whole runs
+# $(1) configuration, $(2) revision, $(3) what the run needs
+define signoff_run_rules
+$(SIGNOFF_STATUS)/$(1).status: $(3)
+	@mkdir -p $$(@D)
+	@echo "sign-off $(1)"
+	@$$(SIGNOFF) run signoff/$(1).toml $$(signoff_mode_$(2)) -j $$(SIGNOFF_JOBS) > $$(@D)/$(1).log 2>&1; \
+	  echo $$$$? > $$@; tail -n 1 $$(@D)/$(1).log
+endef
+$(eval $(call signoff_run_rules,tcam_part,a0,tcam_part))
+$(eval $(call signoff_run_rules,tcam_top,a0,tcam_top $(HANDOFF)/a0/pin_order.rst $(SIGNOFF_STATUS)/tcam_part.status))
+$(eval $(call signoff_run_rules,tcam_part.b0,b0,b0-tcam_part))
+$(eval $(call signoff_run_rules,tcam_top.b0,b0,b0-tcam_top $(SIGNOFF_STATUS)/tcam_part.b0.status))
+$(eval $(call signoff_run_rules,tcam_part.c0,c0,c0-tcam_part))
+$(eval $(call signoff_run_rules,tcam_top.c0,c0,c0-tcam_top $(SIGNOFF_STATUS)/tcam_part.c0.status))
+
+# own checks of each revision, on sign-off's netlists and parasitics
+# $(1) revision, $(2) the runs they read, $(3) targets and settings
+define own_check_rules
+$(SIGNOFF_STATUS)/own-$(1).status: $(2)
+	@mkdir -p $$(@D)
+	@echo "own checks $(1)"
+	@$$(MAKE) -k $(3) > $$(@D)/own-$(1).log 2>&1; echo $$$$? > $$@; tail -n 1 $$(@D)/own-$(1).log
+endef
+$(eval $(call own_check_rules,a0,$(SIGNOFF_STATUS)/tcam_part.status $(SIGNOFF_STATUS)/tcam_top.status,\
+  signoff-own xprop))
+$(eval $(call own_check_rules,b0,$(SIGNOFF_STATUS)/tcam_part.b0.status $(SIGNOFF_STATUS)/tcam_top.b0.status,\
+  eqcheck-b0 eqcheck-b0-bad scan-shift flat-timing check-targets check-eco-layout $$(B0_CHECKS)))
+$(eval $(call own_check_rules,c0,$(SIGNOFF_STATUS)/tcam_part.c0.status $(SIGNOFF_STATUS)/tcam_top.c0.status,\
+  eqcheck-c0 eqcheck-c0-bad scan-shift flat-timing check-targets check-eco-layout c0-drop $$(C0_CHECKS)))
