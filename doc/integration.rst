@@ -20,31 +20,31 @@ Views
      - Sets
    * - GDS
      - full layout, the four partitions and all memories merged
-     - A0, B0
+     - A0, B0, C0
    * - LEF
      - abstract: outline, signal pins, supply pins on M9, obstructions
-     - A0, B0 (same outline and pins)
+     - A0, B0, C0 (same outline and pins)
    * - Liberty
      - timing view of the block
-     - A0, B0, each at SS, TT and FF
+     - A0, B0, C0, each at SS, TT and FF
    * - netlist
      - final Verilog netlist, scan chains included
-     - A0, B0
+     - A0, B0, C0
    * - SPEF
      - extracted parasitics
-     - A0, B0, each at SS, TT and FF
+     - A0, B0, C0, each at SS, TT and FF
    * - SDC
      - constraints of the block
      - ``func`` and ``shift`` modes
    * - partition abstract
      - LEF, Liberty per corner, netlist and SPEF of ``tcam_part``
-     - A0, B0, for a flat timing run
+     - A0, B0, C0, for a flat timing run
 
-``make handoff`` writes every view of both revisions and both levels into
-``build/handoff/a0`` and ``build/handoff/b0``, from the finished databases of
-the layout flow and of the ECO rounds. Each Liberty view is written in a
-session with one corner loaded and from constraints without the input
-driving cells, so no driver delay is counted twice. The SDC of each mode is
+``make handoff`` writes every view of each revision and both levels into
+``build/handoff/a0``, ``build/handoff/b0`` and ``build/handoff/c0``, from the
+finished databases of the layout flow and of the ECO rounds. Each Liberty
+view is written in a session with one corner loaded and from constraints
+without the input driving cells, so no driver delay is counted twice. The SDC of each mode is
 the block's constraints written back with every query resolved, with the port
 delays counted from the register of mean clock arrival. Arcs through the
 memories rest on their typical-only views with a 10% derate, so they are
@@ -114,8 +114,8 @@ Port budgets
 A budget counts from the mean clock arrival at the block's port registers. An
 input budget is the latest arrival of the data at the pin, and an output
 budget is the time that the outside needs from the pin to its next capturing
-edge. The minimum is 0 for every port. Budgets are the same at both
-revisions, and the block was constrained with a ``BUFx2_ASAP7_75t_R`` driver
+edge. The minimum is 0 for every port. Budgets are the same at every
+revision, and the block was constrained with a ``BUFx2_ASAP7_75t_R`` driver
 and a 5 fF load on every port.
 
 .. list-table::
@@ -127,34 +127,40 @@ and a 5 fF load on every port.
      - Budget
      - Left inside at A0
      - Left inside at B0
+     - Left inside at C0
    * - ``key_valid``, ``key_data``
      - west
      - pipe
      - input 375 ps
      - 469.5 ps
      - 433.3 ps
+     - 400.0 ps
    * - ``res_*``
      - east
      - pipe
      - output 335 ps
      - 509.5 ps
      - 473.3 ps
+     - 440.0 ps
    * - ``hdr_in``
      - north
      - pipe
      - input 455 ps
      - 389.5 ps
      - 353.3 ps
+     - 320.0 ps
    * - ``hdr_out``
      - south
      - pipe
      - output 455 ps
      - 389.5 ps
      - 353.3 ps
+     - 320.0 ps
    * - ``ring_in_*``
      - east
      - ring
      - input 1.6 ns
+     - 2,375 ps
      - 2,375 ps
      - 2,375 ps
    * - ``ring_out_*``
@@ -163,22 +169,26 @@ and a 5 fF load on every port.
      - output 1.6 ns
      - 2,375 ps
      - 2,375 ps
+     - 2,375 ps
    * - ``scan_en``, ``test_mode``
      - west
      - pipe
-     - input, 20% of the period (173.9 ps, 166.7 ps)
+     - input, 20% of the period (173.9 ps, 166.7 ps, 160.0 ps)
      - 670.6 ps
      - 641.6 ps
+     - 615.0 ps
    * - ``scan_in``, ``scan_out`` of chains 0 to 5 and 8 to 23
      - west, east
      - pipe
-     - input and output, 20% of the period (173.9 ps, 166.7 ps)
+     - input and output, 20% of the period (173.9 ps, 166.7 ps, 160.0 ps)
      - 670.6 ps
      - 641.6 ps
+     - 615.0 ps
    * - ``scan_in``, ``scan_out`` of chains 6 and 7
      - west, east
      - ring
      - input and output 800 ps
+     - 3,175 ps
      - 3,175 ps
      - 3,175 ps
 
