@@ -144,13 +144,14 @@ check-targets-bad:
 # rows, every fixed cell (memories and taps), the blockages and the supply
 # wiring, against A0's final DEFs.
 ECO_REVISION ?= b0
+uppercase = $(subst b,B,$(subst c,C,$(1)))
 B0_LAYOUT_CASE := $(FLOW_ROOT)/tests/cases/b0_layout_bad
 .PHONY: check-eco-layout check-b0-layout check-b0-layout-bad
 check-b0-layout: check-eco-layout
 
 check-eco-layout:
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) $(FLOW_ROOT)/scripts/check_b0_layout.py \
+	@$(PYTHON) $(FLOW_ROOT)/scripts/check_b0_layout.py --revision $(call uppercase,$(ECO_REVISION)) \
 	  --level tcam_part=$(BUILD)/tcam_part/final/tcam_part.def,$(BUILD)/$(ECO_REVISION)/tcam_part/final/tcam_part.def \
 	  --level tcam_top=$(BUILD)/tcam_top/final/tcam_top.def,$(BUILD)/$(ECO_REVISION)/tcam_top/final/tcam_top.def \
 	  > $(CHECKS_DIR)/$(ECO_REVISION)_layout.log; status=$$?; cat $(CHECKS_DIR)/$(ECO_REVISION)_layout.log; exit $$status

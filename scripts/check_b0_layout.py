@@ -52,7 +52,8 @@ def frozen_parts(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", action="append", required=True, help="NAME=A0_DEF,B0_DEF")
+    parser.add_argument("--level", action="append", required=True, help="NAME=A0_DEF,REVISION_DEF")
+    parser.add_argument("--revision", default="B0", help="name of the revision in the verdict")
     args = parser.parse_args()
     failed = 0
     for item in args.level:
@@ -74,7 +75,7 @@ def main():
                 failed += 1
             else:
                 print(f"PASS {name} {part}: {len(start[part])} as in A0")
-    print("B0 LAYOUT FAIL" if failed else "B0 LAYOUT PASS")
+    print(f"{args.revision} LAYOUT FAIL" if failed else f"{args.revision} LAYOUT PASS")
     sys.exit(1 if failed else 0)
 
 
