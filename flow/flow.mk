@@ -54,6 +54,11 @@ EQ_NETLIST_tcam_part = $(tcam_part_build)/place/tcam_part.v
 $(tcam_part_build)/place/tcam_part.v: $(call pnr_odb,tcam_part,place)
 	@test -f $@
 
+# The final stage writes these beside its database, so that a parallel make
+# waits for it.
+$(addprefix $(tcam_part_build)/final/tcam_part,.def .gds .v): $(call pnr_odb,tcam_part,final)
+	@test -f $@
+
 tcam_part-floorplan: $(call pnr_odb,tcam_part,floorplan)
 tcam_part-pdn: $(call pnr_odb,tcam_part,pdn)
 tcam_part-place: $(call pnr_odb,tcam_part,place)

@@ -16,6 +16,14 @@ handoff_b0_period := 833.3
 handoff_c0_period := 800.0
 
 .PHONY: handoff pin-order
+
+# The rounds write these beside their final databases.
+# $(1) revision, $(2) level
+define eco_final_files
+$(addprefix $(BUILD)/$(1)/$(2)/final/$(2),.def .gds .v): $(BUILD)/$(1)/$(2)/final/$(2).odb
+	@test -f $$@
+endef
+$(foreach revision,b0 c0,$(foreach level,$(LEVELS),$(eval $(call eco_final_files,$(revision),$(level)))))
 handoff: handoff-a0 handoff-b0 handoff-c0
 
 # $(1) revision

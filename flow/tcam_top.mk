@@ -59,6 +59,11 @@ endef
 $(foreach stage,floorplan pdn place cts route,$(eval $(call tcam_top_stage,$(stage),$(stage))))
 $(eval $(call tcam_top_stage,final,finish))
 
+# The final stage writes these beside its database, so that a parallel make
+# waits for it.
+$(addprefix $(tcam_top_build)/final/tcam_top,.def .gds .v): $(tcam_top_build)/final/tcam_top.odb
+	@test -f $@
+
 .PHONY: tcam_top
 tcam_top: tcam_top-final
 
