@@ -29,6 +29,7 @@ c0_last = $(C0_BUILD)/$(1)/round$(C0_ROUNDS_$(1))
 # $(1) level, $(2) round, $(3) the configuration's variable for the level
 define c0_extracted_rules
 $(C0_EXTRACTED)/$(1).c0.round$(2)/done: $(C0_BUILD)/$(1)/round$(2)/final/$(1).odb
+	@mkdir -p $$(@D)
 	@rm -f $$@
 	$$(SIGNOFF) run signoff/$(1).c0.toml -D $(3)=$(C0_BUILD)/$(1)/round$(2) --only parasitics -j $$(SPEF_JOBS) \
 	  --out $$(@D) > $$(@D).log 2>&1 || { tail -n 5 $$(@D).log; exit 1; }

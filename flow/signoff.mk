@@ -25,6 +25,7 @@ signoff-runs: $(SIGNOFF_CONFIGS:%=$(SIGNOFF_STATUS)/%.status) $(foreach revision
 # $(1) configuration, $(2) database it needs
 define extracted_rules
 $(EXTRACTED)/$(1)/done: $(2)
+	@mkdir -p $$(@D)
 	@rm -f $$@
 	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j $$(SPEF_JOBS) --out $$(@D) > $$(@D).log 2>&1 \
 	  || { tail -n 5 $$(@D).log; exit 1; }
