@@ -3,12 +3,14 @@
 # from B0's, each timed on the parasitics that sign-off extracts from the
 # database before. That extraction is run alone (--only parasitics) as soon
 # as its database is written, so that the rounds need not wait for the whole
-# runs. The whole runs then go side by side, each on SIGNOFF_JOBS cores, and
-# a revision's top runs only after its partition's run has ended. Each run
-# and each revision's own checks leave a status file, and every step runs
-# even when an earlier one fails, so that one run lists every miss.
+# runs. The whole runs then go two at a time, each on SIGNOFF_JOBS cores: the
+# partitions one after another, and the tops one after another, each after
+# its own partition. Four whole runs side by side took more than the
+# machine's 48 GB, and the kernel stopped two of them. Each run and each
+# revision's own checks leave a status file, and every step runs even when
+# an earlier one fails, so that one run lists every miss.
 SIGNOFF_STATUS := $(BUILD)/signoff_status
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 7
 SIGNOFF_PARALLEL ?= 4
 SPEF_JOBS ?= 2
 EXTRACTED := $(BUILD)/extracted
@@ -56,18 +58,20 @@ $(SIGNOFF_STATUS)/$(1).status: $(3)
 endef
 $(eval $(call signoff_run_rules,tcam_part,a0,tcam_part))
 $(eval $(call signoff_run_rules,tcam_top,a0,tcam_top $(HANDOFF)/a0/pin_order.rst $(SIGNOFF_STATUS)/tcam_part.status))
-$(eval $(call signoff_run_rules,tcam_part.b0,b0,b0-tcam_part))
-$(eval $(call signoff_run_rules,tcam_top.b0,b0,b0-tcam_top $(SIGNOFF_STATUS)/tcam_part.b0.status))
-$(eval $(call signoff_run_rules,tcam_part.c0,c0,c0-tcam_part))
-$(eval $(call signoff_run_rules,tcam_top.c0,c0,c0-tcam_top $(SIGNOFF_STATUS)/tcam_part.c0.status))
+$(eval $(call signoff_run_rules,tcam_part.b0,b0,b0-tcam_part | $(SIGNOFF_STATUS)/tcam_part.status))
+$(eval $(call signoff_run_rules,tcam_top.b0,b0,b0-tcam_top $(SIGNOFF_STATUS)/tcam_part.b0.status | $(SIGNOFF_STATUS)/tcam_top.status))
+$(eval $(call signoff_run_rules,tcam_part.c0,c0,c0-tcam_part | $(SIGNOFF_STATUS)/tcam_part.b0.status))
+$(eval $(call signoff_run_rules,tcam_top.c0,c0,c0-tcam_top $(SIGNOFF_STATUS)/tcam_part.c0.status | $(SIGNOFF_STATUS)/tcam_top.b0.status))
 
 # own checks of each revision, on sign-off's netlists and parasitics
+# They run one at a time, since each flat timing session holds the whole
+# block beside the whole runs.
 # $(1) revision, $(2) the runs they read, $(3) targets and settings
 define own_check_rules
 $(SIGNOFF_STATUS)/own-$(1).status: $(2)
 	@mkdir -p $$(@D)
 	@echo "own checks $(1)"
-	@$$(MAKE) -k $(3) > $$(@D)/own-$(1).log 2>&1; echo $$$$? > $$@; tail -n 1 $$(@D)/own-$(1).log
+	@$$(MAKE) -j1 -k $(3) > $$(@D)/own-$(1).log 2>&1; echo $$$$? > $$@; tail -n 1 $$(@D)/own-$(1).log
 endef
 $(eval $(call own_check_rules,a0,$(SIGNOFF_STATUS)/tcam_part.status $(SIGNOFF_STATUS)/tcam_top.status,\
   signoff-own xprop))
