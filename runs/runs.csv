@@ -54,3 +54,6 @@ part-signoff-7,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"release-1: clean 
 top-signoff-7,tcam_top,signoff,41.0,0,10.4,0,0,3459.8,25580,"release-1: clean make signoff of a088109, release run (--release): SIGNOFF PASS, record 19 of 19; figures and input hashes equal to top-signoff-6"
 part-b0-signoff-2,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"release-1: clean make signoff of a088109, first release run of tcam_part.b0 at 833.3 ps: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, eco_changed_pct 0.014"
 top-b0-signoff-2,tcam_top,signoff,15.9,0,10.4,0,0,3459.8,25580,"release-1: clean make signoff of a088109, first release run of tcam_top.b0 at 833.3 ps: SIGNOFF PASS, record 20 of 20, frozen 6 of 6, eco_changed_pct 0.95"
+c0-base-1,tcam_part,signoff,-1.1,,14.8,,,,28611,"B0's final partition at 800.0 ps, sign-off timing group alone: 1 of 14210 ends misses (ram_sel_q to wd_in)"
+c0-base-1,tcam_top,signoff,-17.4,-5626,10.4,,,,25580,"B0's final top on B0's partition views at 800.0 ps, sign-off timing group alone: 510 of 11268 ends miss (hdr_in, key_data); partition view's minimum period 812.3 ps"
+schedule-1,all,signoff,,,,,,,,"clean make signoff of 043f8ee with A0 and B0 --release: every round done 59 min after the start, A0 and B0 DEFs byte-equal to release-1, C0's to c0-round-1; four whole runs side by side ran out of memory, two killed; stopped"
