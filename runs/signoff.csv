@@ -32,6 +32,23 @@ tcam_part.b0,setup_slack_ns,0.03216
 tcam_part.b0,synth_cells,16437
 tcam_part.b0,timed_endpoints,28450
 tcam_part.b0,wire_length_um,1.84589e+06
+tcam_part.c0,bench_hdr_bus_cycles,2
+tcam_part.c0,bench_key_to_result_cycles,11
+tcam_part.c0,bench_lookups_per_mcycle,992187
+tcam_part.c0,cell_area_um2,3588.49
+tcam_part.c0,core_area_um2,90704.9
+tcam_part.c0,die_area_um2,103403
+tcam_part.c0,eco_changed_pct,0.020971
+tcam_part.c0,excepted_endpoints,34876
+tcam_part.c0,exceptions,6
+tcam_part.c0,hold_slack_ns,0.014807
+tcam_part.c0,multicycles,4
+tcam_part.c0,period_ns,0.8
+tcam_part.c0,power_mw,185.565
+tcam_part.c0,setup_slack_ns,0.041604
+tcam_part.c0,synth_cells,16437
+tcam_part.c0,timed_endpoints,28450
+tcam_part.c0,wire_length_um,1.84589e+06
 tcam_top,bench_hdr_bus_cycles,2
 tcam_top,bench_key_to_result_cycles,11
 tcam_top,bench_lookups_per_mcycle,992187
