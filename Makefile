@@ -8,6 +8,11 @@ PYTHON  ?= python3
 .PHONY: all ci ci-function ci-flow ci-early ci-bad signoff clean picture
 all: place
 
+# parasitics for the rounds
+# Later makes in a build that make signoff made read the same extraction, or
+# the rounds are made again and rewrite databases that sign-off may be reading.
+A0_SIGNOFF ?= $(if $(wildcard $(BUILD)/extracted/tcam_part/done),$(BUILD)/extracted,$(BUILD)/signoff)
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
