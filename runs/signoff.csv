@@ -84,3 +84,21 @@ tcam_top.b0,setup_slack_ns,0.015896
 tcam_top.b0,synth_cells,9638
 tcam_top.b0,timed_endpoints,23812
 tcam_top.b0,wire_length_um,664096
+tcam_top.c0,bench_hdr_bus_cycles,2
+tcam_top.c0,bench_key_to_result_cycles,11
+tcam_top.c0,bench_lookups_per_mcycle,992187
+tcam_top.c0,cell_area_um2,3459.83
+tcam_top.c0,core_area_um2,481953
+tcam_top.c0,die_area_um2,487979
+tcam_top.c0,eco_changed_pct,4.30805
+tcam_top.c0,excepted_endpoints,10808
+tcam_top.c0,exceptions,14
+tcam_top.c0,hold_slack_ns,0.010436
+tcam_top.c0,max_delays_ns,14.8
+tcam_top.c0,multicycles,3
+tcam_top.c0,period_ns,0.8
+tcam_top.c0,power_mw,806.206
+tcam_top.c0,setup_slack_ns,0.005923
+tcam_top.c0,synth_cells,9638
+tcam_top.c0,timed_endpoints,23812
+tcam_top.c0,wire_length_um,664096
