@@ -57,3 +57,13 @@ top-b0-signoff-2,tcam_top,signoff,15.9,0,10.4,0,0,3459.8,25580,"release-1: clean
 c0-base-1,tcam_part,signoff,-1.1,,14.8,,,,28611,"B0's final partition at 800.0 ps, sign-off timing group alone: 1 of 14210 ends misses (ram_sel_q to wd_in)"
 c0-base-1,tcam_top,signoff,-17.4,-5626,10.4,,,,25580,"B0's final top on B0's partition views at 800.0 ps, sign-off timing group alone: 510 of 11268 ends miss (hdr_in, key_data); partition view's minimum period 812.3 ps"
 schedule-1,all,signoff,,,,,,,,"clean make signoff of 043f8ee with A0 and B0 --release: every round done 59 min after the start, A0 and B0 DEFs byte-equal to release-1, C0's to c0-round-1; four whole runs side by side ran out of memory, two killed; stopped"
+part-c0-signoff-1,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"first whole run of tcam_part.c0 at 800.0 ps (--record) on the databases of c0-round-1: SIGNOFF PASS, frozen 6 of 6, eco_changed_pct 0.021, IR 0.708%"
+c0-round-1,tcam_part,eco,41.6,0,14.8,0,0,,28611,"2 RVT to LVT swaps on the memory write path; 6 changed from A0 (0.021%); equal to A0 register by register"
+part-signoff-8,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"release-2: clean make signoff of d1947f6, release run (--release): SIGNOFF PASS, record 18 of 18; figures equal to part-signoff-7"
+top-signoff-8,tcam_top,signoff,41.0,0,10.4,0,0,3459.8,25580,"release-2: release run (--release): SIGNOFF PASS, record 19 of 19; figures equal to top-signoff-7"
+part-b0-signoff-3,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"release-2: release run of tcam_part.b0 (--release): SIGNOFF PASS, record 19 of 19, frozen 6 of 6, eco_changed_pct 0.014"
+part-c0-signoff-2,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"release-2: record run of tcam_part.c0 (--record): SIGNOFF PASS, frozen 6 of 6, goals 4 of 4, eco_changed_pct 0.021; record equal to part-c0-signoff-1's"
+part-c0-signoff-3,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"release-2: first release run of tcam_part.c0 (--release) on the clean build: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, goals 4 of 4"
+top-c0-signoff-x1,tcam_top,signoff,,,,,,,25580,"release-2: record run of tcam_top.c0 in the make, spoiled: drc and lvs could not read the GDS that a second make rewrote with the same bytes; stopped at 06:34"
+top-c0-signoff-1,tcam_top,signoff,5.9,0,10.4,0,0,3459.8,25580,"release-2: first whole run of tcam_top.c0 at 800.0 ps (--record), by hand on the clean build: SIGNOFF PASS, frozen 6 of 6, levels 1 of 1, goals 8 of 8, eco_changed_pct 4.31, IR 1.49% (VSS)"
+c0-round-1,tcam_top,eco,5.9,0,10.4,0,0,,25580,"901 swaps to SLVT on hdr_in and key_data paths; 1102 changed from A0 (4.31%), SLVT 17.5%; equal to A0 register by register; flat +21.3 / +10.4 ps"
