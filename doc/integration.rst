@@ -423,3 +423,41 @@ Revision B0). For whoever places the block this means:
      - the same chains in the same order, at the same shift clock
    * - reset rules
      - the same minimum length in ns, 8 ``ring_clk`` cycles (32 ns)
+
+Speed grade C0
+--------------
+
+C0 runs the pipe clock at 800.0 ps (1.25 GHz). It has A0's function,
+outline, pins, memories, clock tree, clock gates, scan chains and supply
+grid, and differs from B0 only in the threshold of cells along late paths:
+the input buffers and hold buffers of the ``hdr_in`` and ``key_data`` paths
+at the top, and two buffers of the partition's memory write path
+(Specification, Speed grade C0). For whoever places the block this means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - C0 against B0
+   * - clock latency
+     - the same tree and the same latency to the port registers at each
+       corner; the port budgets still count from the mean arrival, and the
+       tree's OCV takes the same 64.9 ps from the header bus at SS
+   * - key source, result sink, header bus neighbour
+     - the same port budgets in ps at the shorter period, so the block keeps
+       33.3 ps less (Port budgets)
+   * - hold at the inputs
+     - the SLVT port paths are faster at FF too; the ``hdr_in`` ends keep
+       +32.3 ps and the ``key_data`` ends +51.2 ps of hold at FF with a
+       source that changes at the clock edge
+   * - power
+     - 806.2 mW at TT for the top with four partitions in the workload run at
+       800.0 ps (B0 785.2 mW), 185.6 mW for one partition, memory power
+       taken at the specification's figures for 1.2 GHz (estimates)
+   * - supply feed points and drop
+     - the same grid and feed points. With the memory powers scaled to
+       1.25 GHz the layout tool's worst drop at the top rises by 0.001% of
+       the supply, and the drop at the memories' pins by 1.2% of itself
+       (Specification, Speed grade C0)
+   * - scan chains, test mode and resets
+     - as at A0 and B0
