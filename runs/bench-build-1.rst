@@ -39,5 +39,5 @@ out of line (``9bee4f0``). Functions that read the module's tables, such as
        result 11 cycles, header bus 2 stages
 
 Four runs of the new build (``lookup``, ``tables``, ``workload`` and
-``pipe_reset``) were also run by hand and passed. The clean run was then
+``pipe_reset``) were also run on their own and passed. The clean run was then
 started again on ``9bee4f0``.

@@ -108,3 +108,25 @@ since the worst pins lie among the logic (in the partition a clock buffer,
 ``clkbuf_3_6_0__11076_`` in sign-off's ir check), where little of the
 memories' current flows. The drop at the memories' own pins rises by
 1.2 to 1.5%. Sign-off's ir check uses the locked powers.
+
+The top's drop rose from 9.71 mV (1.39%, top-b0-signoff-3) to 10.40 mV
+(1.49%, top-c0-signoff-1) at the same VSS pin, ``clkbuf_leaf_54_pipe_clk``
+at (350.8, 648.5) um, which is 7.1% against a 2.7% rise in the top's power
+(785.2 to 806.2 mW). The cause is where the swaps stand. The instance powers
+that sign-off's ir check was given, and the voltages that it wrote, were
+summed from both runs' ir folders:
+
+- The 238 pins above 8 mV all lie between x = 350 and 379 um and
+  y = 641 and 650 um, at the north end of the vertical arm, where
+  ``hdr_in`` enters its first register stage.
+- 888 of the round's 901 SLVT swaps stand above y = 600 um, on the
+  ``hdr_in`` input and hold buffers. A swapped ``BUFx4`` draws 1.07 uW
+  against 0.60 uW at RVT.
+- In the 50 x 50 um square around the worst pin, cell power rose from
+  2.60 to 2.84 mW (9.6%). The 601 swapped cells there (561 from RVT, 40
+  from LVT) add 0.154 mW, and the faster clock about 0.108 mW.
+
+The drop stays within the top's 1.5% share. LVT swaps on the same paths
+needed more cells than the budget allows (the first trial above), so more
+margin there would need more feed to the grid at the north end of the
+vertical arm. The grid is A0's and frozen.

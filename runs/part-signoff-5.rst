@@ -61,7 +61,7 @@ and mutant 1 is caught by ``test=tables`` as in the run's list):
 
 - Survivor 4, the pipe clock inverted at the holding register's clock gate.
   A new assertion in ``tcam_clock_gate`` requires its gated clock to rise
-  only while its clock is high. With the same change made by hand in the RTL,
+  only while its clock is high. With the same change applied to a copy of the RTL,
   every bench run fails on it (``Assertion failed in
   tcam_tb.dut.u_part0.u_gate_hold0``), and so does the four-state test. The
   mutant check simulates the mutated design as the synthesis front end writes

@@ -65,5 +65,5 @@ part-b0-signoff-3,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"release-2: rel
 part-c0-signoff-2,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"release-2: record run of tcam_part.c0 (--record): SIGNOFF PASS, frozen 6 of 6, goals 4 of 4, eco_changed_pct 0.021; record equal to part-c0-signoff-1's"
 part-c0-signoff-3,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"release-2: first release run of tcam_part.c0 (--release) on the clean build: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, goals 4 of 4"
 top-c0-signoff-x1,tcam_top,signoff,,,,,,,25580,"release-2: record run of tcam_top.c0 in the make, spoiled: drc and lvs could not read the GDS that a second make rewrote with the same bytes; stopped at 06:34"
-top-c0-signoff-1,tcam_top,signoff,5.9,0,10.4,0,0,3459.8,25580,"release-2: first whole run of tcam_top.c0 at 800.0 ps (--record), by hand on the clean build: SIGNOFF PASS, frozen 6 of 6, levels 1 of 1, goals 8 of 8, eco_changed_pct 4.31, IR 1.49% (VSS)"
+top-c0-signoff-1,tcam_top,signoff,5.9,0,10.4,0,0,3459.8,25580,"release-2: first whole run of tcam_top.c0 at 800.0 ps (--record), outside the make on the clean build: SIGNOFF PASS, frozen 6 of 6, levels 1 of 1, goals 8 of 8, eco_changed_pct 4.31, IR 1.49% (VSS)"
 c0-round-1,tcam_top,eco,5.9,0,10.4,0,0,,25580,"901 swaps to SLVT on hdr_in and key_data paths; 1102 changed from A0 (4.31%), SLVT 17.5%; equal to A0 register by register; flat +21.3 / +10.4 ps"

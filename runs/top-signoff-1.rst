@@ -62,7 +62,7 @@ partition alone (0.65%) takes into account but the top's does not.
 The partition's LEF now gives each strap as 16 overlapping segments, which
 draw the current along the straps (``37079dd``). The top's metal and vias are
 unchanged by it: 18,642 M6-M7 vias before and after. The same analysis, run
-again by hand from the sign-off's own script on that grid, read 1.54%, with
+again outside sign-off from its own script on that grid, read 1.54%, with
 the partitions' pins at 0.45% and the worst node on the top's own cells at
 the north end of the vertical arm, 24 um past the last bump row.
 
