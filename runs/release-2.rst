@@ -144,7 +144,27 @@ build/signoff_release/tcam_part.c0`` ran on the same build from 06:10 to
 
 Its figures equal the record's. It read the partition's C0 files while the
 second make rewrote them with the same bytes, and no check failed to read
-them. The top's C0 release run needs the record that top-c0-signoff-1 wrote at the end of this run, and has not run yet.
+them.
+
+Once top-c0-signoff-1's record was committed (``5c704e7``), ``signoff run
+signoff/tcam_top.c0.toml --release -j 14 --out
+build/signoff_release/tcam_top.c0`` ran alone on the same build, from a
+checkout of ``33029c9``, from 08:13 to 09:08 (top-c0-signoff-2). Between
+``d1947f6`` and that commit only run records, documents and the Makefile's
+choice of extraction for later makes changed, and no make ran in the build
+before it::
+
+    PASS  frozen       6 of 6 items passed, 158 s
+    PASS  ir           2 of 2 items passed, 2121 s
+    PASS  drc          3 of 3 items passed, 3294 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=806.21 period_ns=0.8 setup_slack_ns=0.005923 hold_slack_ns=0.010436 ... eco_changed_pct=4.3081
+    SIGNOFF PASS tcam_top.c0: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures equal the record's, and with it all six configurations of
+release 1.1 are released.
 
 Hand-off views
 --------------
