@@ -51,11 +51,10 @@ b0_top_round1_inputs := $(BUILD)/tcam_top/final/tcam_top.odb $(call eco_spefs,$(
   eco/tcam_top/round1.tcl eco/common.tcl flow/tcam_top/settings.tcl \
   constraints/tcam_top.func.sdc constraints/tcam_top.sdc scripts/merge_gds.py $(tcam_top_hooks)
 
-# The round empties its own folder, so its stamp stands beside the logs.
-$(B0_BUILD)/tcam_top/logs/round1.sha256: FORCE
+$(B0_BUILD)/tcam_top/round1/inputs.sha256: FORCE
 	$(call stamp,$(b0_top_round1_inputs),$(B0_PERIOD_PS) $(TOP_THREADS))
 
-$(B0_BUILD)/tcam_top/final/tcam_top.odb: $(B0_BUILD)/tcam_top/logs/round1.sha256
+$(B0_BUILD)/tcam_top/final/tcam_top.odb: $(B0_BUILD)/tcam_top/round1/inputs.sha256
 	@echo "tcam_top B0 round 1"
 	@mkdir -p $(B0_BUILD)/tcam_top/logs
 	@cd $(FLOW_ROOT) && env TOP_RESULTS=$(B0_BUILD)/tcam_top START_DB=$(BUILD)/tcam_top/final/tcam_top.odb \

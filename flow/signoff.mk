@@ -40,12 +40,12 @@ $(eval $(call extracted_rules,tcam_top.b0,b0-tcam_top))
 
 # The rounds read that extraction, and start once it is written.
 $(B0_BUILD)/tcam_part/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_part/done)
-$(B0_BUILD)/tcam_top/logs/round1.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_top/done)
+$(B0_BUILD)/tcam_top/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_top/done)
 $(C0_BUILD)/tcam_part/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_part.b0/done)
 $(C0_BUILD)/tcam_top/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_top.b0/done)
 
 # A top's round is timed on its partition's views of the same revision.
-$(B0_BUILD)/tcam_top/logs/round1.sha256: $(b0_part_views) $(B0_BUILD)/tcam_part/final/tcam_part.odb
+$(B0_BUILD)/tcam_top/round1/inputs.sha256: $(b0_part_views) $(B0_BUILD)/tcam_part/final/tcam_part.odb
 
 # whole runs
 # $(1) configuration, $(2) revision, $(3) what the run needs
