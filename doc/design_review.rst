@@ -324,8 +324,9 @@ faults are DR-24 to DR-29.
      - low
      - The rounds' global route runs without ``-allow_congestion``, so the
        router stops the round on overflow.
-     - the router's own check; step 2 did not run in C0's round, so it was
-       not seen to act
+     - the router's own check; step 2 did not run in C0's round, and in the
+       trial of step 2 alone the router removed its overflow of 13 itself,
+       so the stop was not seen to act (Run records, C0 step 2 trial)
    * - DR-29
      - Later rounds were to start from the round before's own extraction,
        which reads the top's port ends 2 to 7 ps below sign-off and would

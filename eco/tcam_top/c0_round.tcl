@@ -6,8 +6,10 @@ source [file join [file dirname [info script]] .. c0.tcl]
 # first round) on the partition's C0 views, timed on the parasitics that
 # sign-off extracted from that database. It writes its database as the stage
 # final of its own folder and its reports beside it.
-start_stage eco
-set dir $results/eco
+# The route hook writes its check into the round's folder, named by ::round.
+set round eco
+start_stage $round
+set dir $results/$round
 
 read_timing
 read_db $::env(START_DB)
