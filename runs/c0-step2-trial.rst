@@ -1,5 +1,5 @@
-C0 top round, step 2 alone: a trial outside the build
-=====================================================
+C0 round, step 2 alone: trials outside the build
+================================================
 
 Step 2 of the C0 round (sizing, buffers, incremental global and detailed
 routing, the route hook's repair, fill) never ran in round 1, since the
@@ -7,7 +7,8 @@ swaps of step 1 were enough at both levels. This trial ran the top's round
 script on release-2's build with ``ECO_SETUP_TARGET=-100``, so that step 1
 found no end to swap and step 2 had all of B0's short ends at 800.0 ps. It
 wrote only to a scratch folder, on 6 threads, and took about four minutes.
-Its database is not a revision and was not signed off.
+Its database is not a revision and was not signed off. The partition's
+script then had the same trial.
 
 The first try stopped in the route hook, after detailed routing::
 
@@ -44,4 +45,13 @@ still did not act. Before the hook's repair the router warned that the
 global routes in memory overflowed by 40 tracks; that repair reroutes only
 the nets that it changes, and its detailed routing ended with 0 violations.
 
-Not run: sign-off, equivalence and the partition's step 2.
+The partition's trial, with the fixed top script beside it, ran step 2 on
+its 31 short ends to the end and wrote its database::
+
+    after the swaps: 31 ends under the setup margin, 0 under the hold margin
+    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 3 down, 0 VT
+    [INFO DRT-0198] Complete detail routing.
+    [INFO RCX-0910] Routed: setup slack 26.614, total 0.000, hold slack 20.022, pins at or over limits 0.
+    against A0 (28611 cells): added 0, resized 7, removed 0, moved 0; 7 changed, 0.02% of a 6.0% budget
+
+Not run: sign-off and equivalence on either trial's database.

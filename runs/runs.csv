@@ -69,3 +69,4 @@ top-c0-signoff-1,tcam_top,signoff,5.9,0,10.4,0,0,3459.8,25580,"release-2: first 
 c0-round-1,tcam_top,eco,5.9,0,10.4,0,0,,25580,"901 swaps to SLVT on hdr_in and key_data paths; 1102 changed from A0 (4.31%), SLVT 17.5%; equal to A0 register by register; flat +21.3 / +10.4 ps"
 top-c0-signoff-2,tcam_top,signoff,5.9,0,10.4,0,0,3459.8,25580,"release-2: release run of tcam_top.c0 (--release) on the clean build, after its record was committed: SIGNOFF PASS, record 20 of 20, frozen 6 of 6, levels 1 of 1, goals 8 of 8; all six configurations of release 1.1 released"
 c0-step2-trial,tcam_top,eco,2.4,0,10.6,0,0,,25580,"step 2 of the top C0 round alone (ECO_SETUP_TARGET=-100) on release-2's build, scratch folder: first try stopped on ::round unset in the route hook (fixed); second: layout tool setup +2.4 ps, 0 router violations, 1834 changed from A0 (7.17%), stopped by the budget check; not signed off"
+c0-step2-trial-part,tcam_part,eco,26.6,0,20.0,0,0,,28611,"step 2 of the partition C0 round alone (ECO_SETUP_TARGET=-100) on release-2's build, scratch folder: 3 cells resized, routed with 0 router violations, layout tool setup +26.6 ps, hold +20.0 ps, 7 changed from A0 (0.02%); not signed off"
