@@ -15,7 +15,7 @@ removes the buffer between, which left the tie cell with no load and no
 wire. The partition's final stage now removes every cell whose outputs drive
 nothing and lists it (``final/unloaded_cells.rpt``: that one cell). Only the
 final stage and the views were built again (``part-final-3``); placement and
-routing are those of ``part-final-2``. The same session gave the LEF its
+routing are those of ``part-final-2``. The same rebuild gave the LEF its
 segmented supply straps (``top-signoff-1``).
 
 .. image:: img/part-final-3.png

@@ -59,4 +59,4 @@ The second run took 94 minutes and gave SIGNOFF PASS::
 The top's two survivors are those of top-signoff-3: survivor 11 changes the
 write assembly's compare of its flit count from 2 to 0, and survivor 18 holds
 ``scan_en`` low in one gate's test enable, which acts in scan mode alone. No
-better test for them was tried in this session.
+better test for them was tried before this run.
