@@ -481,3 +481,110 @@ above. After it falls, the valid masks and boundaries are undefined until a
 pipe reset clears them or they are written again. Software therefore applies
 a pipe reset, then sends the masks and boundaries again. The memories need no
 new writes.
+
+Revision B1
+-----------
+
+Revision B1 is revision B0 with a partition enable, which lets software swap a
+whole rule generation at once. Ports, latency, rate, the header bus, the tables
+and every behaviour above stay as described, with the differences below. A
+block that is never sent target 6 behaves exactly as revision A0.
+
+Partition enable
+~~~~~~~~~~~~~~~~
+
+Target 6 is a write of the partition enables. Address bits 3:0 give the
+enables of partitions 3 to 0. The other address bits and the 16 data flits are
+ignored. Target 7 is still taken and discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Name
+     - Address bits
+     - Data
+   * - 6
+     - partition enable
+     - 3:0 enable of partition 3 to 0
+     - ignored
+   * - 7
+     - none
+     -
+     - the message is taken and discarded
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset value
+     - Written by
+   * - partition enables
+     - 4
+     - 1111 (``pipe_rst_n``)
+     - target 6
+
+A key is looked up in every partition, enabled or not, and the result takes
+the hit of an enabled partition only. The result is the matching rule with the
+lowest global index among the enabled partitions. With no match in an enabled
+partition, ``res_hit``, ``res_index`` and ``res_action`` are 0. A disabled
+partition's tables are written as usual, by targets 0, 1, 2 and 5.
+
+A target-6 write is a write like any other. It is queued, takes one empty key
+slot in message order, and may take the slot after another write. The enables
+change in that slot, so every key presented before the slot is merged with the
+old enables and every key presented after it with the new ones. A repeated
+write with the same enables changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a target-6 write and keys in flight
+     - keys before the write's slot see the old enables, keys after it the new
+   * - a target-6 write and other writes
+     - as two writes, in message order: a table write in an earlier slot is seen by the first key after the enable write's slot
+   * - two target-6 writes
+     - applied in message order, the later one stays
+   * - all enables 0
+     - every result is a miss
+   * - a disabled partition and an enabled partition both hit
+     - the enabled partition's rule is the result, whatever their order
+
+Resets
+~~~~~~
+
+``pipe_rst_n`` sets all four enables. ``ring_rst_n`` leaves them as they are.
+A target-6 write that has taken its slot when ``pipe_rst_n`` takes effect is
+dropped, and every enable is 1 when the pipe domain leaves reset. The enables
+are written at the M0 edge of the write's slot (edge 8, counted as for a key),
+six edges after K2, and a pipe reset that takes effect at any edge up to that
+one drops the write. A write that completes while
+the pipe domain is in reset, or shortly after, may be discarded, as any write.
+
+With ``test_mode`` high the enables are scan registers of the top's pipe
+chains, and after ``test_mode`` falls they are undefined until a pipe reset or
+a target-6 write, as the valid masks are.
+
+Swapping a rule generation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software keeps the live generation in some partitions and builds the next one
+in the others:
+
+1. Send a target-6 write that disables the partitions that will hold the new
+   generation, if they are not already disabled.
+2. Write the new generation's match rows, masks and actions into those
+   partitions. Keys keep matching the old generation alone.
+3. Send one target-6 write that enables the new partitions and disables the
+   old ones. Keys before its slot see only the old generation, keys after it
+   only the new one.
+
+Action rows hold the actions of one local rule in all four partitions, so an
+action row written in step 2 carries the live generation's actions unchanged
+in the words of the enabled partitions. The boundaries are shared by both
+generations. A swap that also needs new boundaries sends its bank commit as a
+write of its own, and keys between the commit's slot and the enable write's
+slot are encoded with the new boundaries and merged with the old enables.

@@ -19,6 +19,9 @@ module tcam_key_fanout (
   output reg action_valid_q,
   output reg action_clear_q,
   output reg [8:0] action_addr_q,
+`ifdef TCAM_B1
+  output reg enable_write_q,
+`endif
   output reg action_sel_q
 );
 
@@ -26,6 +29,9 @@ module tcam_key_fanout (
   localparam [2:0] TARGET_MASK = 3'd1;
   localparam [2:0] TARGET_ACTION = 3'd2;
   localparam [2:0] TARGET_CLEAR = 3'd5;
+`ifdef TCAM_B1
+  localparam [2:0] TARGET_ENABLE = 3'd6;
+`endif
 
   // partition slot decode
   // Only clears of rows below 64 reach the match memories.
@@ -123,6 +129,16 @@ module tcam_key_fanout (
       action_valid_q <= action_write;
   end
 
+`ifdef TCAM_B1
+  // partition enable slot
+  always @(posedge pipe_clk) begin
+    if (!pipe_rst_n)
+      enable_write_q <= 1'b0;
+    else
+      enable_write_q <= slot_valid && slot_target == TARGET_ENABLE;
+  end
+
+`endif
   always @(posedge pipe_clk) begin
     action_clear_q <= slot_target == TARGET_CLEAR;
     action_addr_q <= slot_addr[8:0];

@@ -6,6 +6,9 @@ module tcam_merge (
   input action_clear,
   input [8:0] action_addr,
   input action_sel,
+`ifdef TCAM_B1
+  input enable_write,
+`endif
   input [3:0] part_valid,
   input [3:0] part_hit,
   input [35:0] part_index,
@@ -42,21 +45,49 @@ module tcam_merge (
   wire slot_clear = slot_clear_q[4];
   wire [8:0] slot_addr = slot_addr_q[44:36];
 
+`ifdef TCAM_B1
+  // enable slot delay, edges 3 to 7
+  reg [4:0] slot_enable_q;
+
+  always @(posedge pipe_clk) begin
+    if (!pipe_rst_n)
+      slot_enable_q <= 5'd0;
+    else
+      slot_enable_q <= {slot_enable_q[3:0], enable_write};
+  end
+
+  // partition enables
+  // They change at the M0 edge of their slot, which is the edge that merges
+  // the hits of the keys on either side of it.
+  reg [3:0] part_enable_q;
+
+  always @(posedge pipe_clk) begin
+    if (!pipe_rst_n)
+      part_enable_q <= 4'hf;
+    else if (slot_enable_q[4])
+      part_enable_q <= slot_addr[3:0];
+  end
+
+  wire [3:0] merge_hit = part_hit & part_enable_q;
+`else
+  wire [3:0] merge_hit = part_hit;
+`endif
+
   // lowest partition with a hit
   reg [1:0] winner;
 
   always @* begin
-    if (part_hit[0])
+    if (merge_hit[0])
       winner = 2'd0;
-    else if (part_hit[1])
+    else if (merge_hit[1])
       winner = 2'd1;
-    else if (part_hit[2])
+    else if (merge_hit[2])
       winner = 2'd2;
     else
       winner = 2'd3;
   end
 
-  wire hit = |part_hit;
+  wire hit = |merge_hit;
   wire [8:0] local_index = part_index[9*winner +: 9];
 
   // action memory controls

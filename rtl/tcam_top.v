@@ -134,6 +134,9 @@ module tcam_top (
   wire action_clear;
   wire [8:0] action_addr;
   wire action_sel;
+`ifdef TCAM_B1
+  wire enable_write;
+`endif
 
   tcam_key_fanout u_key_fanout (
     .pipe_clk(pipe_clk),
@@ -156,6 +159,9 @@ module tcam_top (
     .action_valid_q(action_valid),
     .action_clear_q(action_clear),
     .action_addr_q(action_addr),
+`ifdef TCAM_B1
+    .enable_write_q(enable_write),
+`endif
     .action_sel_q(action_sel)
   );
 
@@ -265,6 +271,9 @@ module tcam_top (
     .action_clear(action_clear),
     .action_addr(action_addr),
     .action_sel(action_sel),
+`ifdef TCAM_B1
+    .enable_write(enable_write),
+`endif
     .part_valid(part_res_valid),
     .part_hit(part_res_hit),
     .part_index(part_res_index),

@@ -57,7 +57,11 @@ module tcam_write_assembly (
     row_q <= {take_data, row_q[239:16]};
 
   // completed write
+`ifdef TCAM_B1
+  assign done = last && target_q != 3'd7;
+`else
   assign done = last && target_q[2:1] != 2'b11;
+`endif
   assign done_target = target_q;
   assign done_addr = addr_q;
   assign done_row = {take_data, row_q};
