@@ -5,7 +5,7 @@ foreach word $argv {
     }
     set $name $value
 }
-foreach name {parameters blackboxes} {
+foreach name {parameters blackboxes defines} {
     if {![info exists $name]} {
         set $name {}
     }
@@ -31,6 +31,9 @@ foreach parameter $parameters {
 }
 foreach module $blackboxes {
     lappend options -blackbox $module
+}
+foreach define $defines {
+    lappend options -define $define
 }
 read_rtl -top $top {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc

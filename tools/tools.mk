@@ -83,6 +83,25 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
+# revision B1's RTL is the same files with TCAM_B1 defined, synthesized at
+# B1's period; only the top's function changes
+B1_DEFINES := TCAM_B1
+B1_SYNTH_PERIOD_PS := 833.3
+.PHONY: synth-b1
+synth-b1: $(BUILD)/b1/tcam_top/synth/tcam_top.v
+
+$(BUILD)/b1/tcam_top/synth/inputs.sha256: FORCE | $$(tcam_top_MACRO_LIBS)
+	$(call stamp,$(tcam_top_SOURCES) $(wildcard constraints/tcam_top*.sdc) tools/synth.tcl $(tcam_top_MACRO_LIBS),$(VT_ORDER) $(DONT_USE) $(tcam_top_OPTIONS) $(B1_DEFINES) $(B1_SYNTH_PERIOD_PS))
+
+$(BUILD)/b1/tcam_top/synth/tcam_top.v: $(BUILD)/b1/tcam_top/synth/inputs.sha256
+	rm -rf $(SYNTH_WORK)/b1_tcam_top
+	mkdir -p $(SYNTH_WORK)/b1_tcam_top $(@D)
+	PIPE_PERIOD_PS=$(B1_SYNTH_PERIOD_PS) $(GATESYN) tools/synth.tcl top=tcam_top sdc=constraints/tcam_top.func.sdc out=$(@D) \
+	  work=$(SYNTH_WORK)/b1_tcam_top threads=$(THREADS) 'libraries=$(SLOW_LIBS) $(tcam_top_MACRO_LIBS)' \
+	  'dont_use=$(DONT_USE)' 'sources=$(tcam_top_SOURCES)' '$(tcam_top_OPTIONS)' 'defines=$(B1_DEFINES)' \
+	  > $(SYNTH_WORK)/b1_tcam_top/synth.log 2>&1 || { tail -20 $(SYNTH_WORK)/b1_tcam_top/synth.log; exit 1; }
+	cat $(@D)/tcam_top.counts.txt
+
 # bench
 TB_TOP ?= tcam_tb
 XPROP_TOP ?= tcam_xprop_tb
@@ -252,6 +271,64 @@ $(BUILD)/$(2)/$(1)/eqcheck/pass: $(BUILD)/$(2)/$(1)/eqcheck/inputs.sha256
 	touch $$@
 endef
 $(foreach revision,b0 c0,$(foreach level,$(LEVELS),$(eval $(call eqcheck_eco_rules,$(level),$(revision)))))
+$(eval $(call eqcheck_eco_rules,tcam_part,b1))
+
+# B1's top is compared with the synthesis of B1's RTL, register by register.
+# Its new registers joined a scan chain in the round, so the scan outputs are
+# compared on neither side, as in the check against the RTL.
+B1_TOP_EQ := $(BUILD)/b1/tcam_top/eqcheck
+.PHONY: eqcheck-b1 eqcheck-b1-tcam_top eqcheck-b1-tcam_part eqcheck-b1-bad
+eqcheck-b1: eqcheck-b1-tcam_top eqcheck-b1-tcam_part
+eqcheck-b1-tcam_top: $(B1_TOP_EQ)/pass
+
+$(B1_TOP_EQ)/inputs.sha256: FORCE
+	$(call stamp,$(BUILD)/b1/tcam_top/synth/tcam_top.v $(BUILD)/b1/tcam_top/final/tcam_top.v $(BUILD)/tcam_part/final/tcam_part.v $(tcam_top_MACRO_LIBS),$(SLOW_LIBS) $(EQ_WALL_S))
+
+$(B1_TOP_EQ)/pass: $(B1_TOP_EQ)/inputs.sha256
+	rm -rf $(@D)/run $@
+	mkdir -p $(@D)/run/in
+	@$(PART_STUB) $(BUILD)/tcam_part/final/tcam_part.v > $(@D)/run/tcam_part_box.v
+	@$(GATESYN) ref --top tcam_top $(addprefix --lib ,$(SLOW_LIBS) $(tcam_top_MACRO_LIBS)) \
+	  --blackbox tcam_part $(@D)/run/tcam_part_box.v --remove-port scan_out \
+	  --findings $(@D)/run/in/ref.findings -o $(@D)/run/in/ref.v $(BUILD)/b1/tcam_top/synth/tcam_top.v > $(@D)/run/ref.log 2>&1 \
+	  || { tail -5 $(@D)/run/ref.log; exit 1; }
+	$(DROP_SCAN_OUT) $(BUILD)/b1/tcam_top/final/tcam_top.v > $(@D)/run/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'tcam_top'"; \
+	  echo "verilog_design2_top: 'tcam_top'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(tcam_top_MACRO_LIBS)))]"; \
+	  echo "mode: strict"; \
+	  echo "golden_x: free"; \
+	  echo "registers: paired"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(tcam_top_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(@D)/run/job.yaml
+	cd $(@D)/run && cd -P . && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	tail -n 1 $(@D)/run/run.log
+	touch $@
+
+# The bad case swaps the AND of one partition's hit with its enable for an OR,
+# with the good run's reference and job: the checker must refuse it.
+eqcheck-b1-bad: $(B1_TOP_EQ)/pass
+	@rm -rf $(BUILD)/b1/tcam_top/eqcheck_bad
+	@mkdir -p $(BUILD)/b1/tcam_top/eqcheck_bad/in
+	@cp $(B1_TOP_EQ)/run/job.yaml $(BUILD)/b1/tcam_top/eqcheck_bad/
+	@cp $(B1_TOP_EQ)/run/in/ref.v $(B1_TOP_EQ)/run/in/ref.v.boxes $(BUILD)/b1/tcam_top/eqcheck_bad/in/
+	@perl -pe 's/^(\s*)AND2x2_ASAP7_75t_R(\s+b1_masked_hit2\b)/$${1}OR2x2_ASAP7_75t_R$$2/' \
+	  $(B1_TOP_EQ)/run/in/net.v > $(BUILD)/b1/tcam_top/eqcheck_bad/in/net.v
+	@! cmp -s $(B1_TOP_EQ)/run/in/net.v $(BUILD)/b1/tcam_top/eqcheck_bad/in/net.v \
+	  || { echo "no masked hit gate to change"; exit 1; }
+	@cd $(BUILD)/b1/tcam_top/eqcheck_bad && cd -P . && if $(EQCHECK) --config job.yaml > run.log 2>&1; then \
+	  tail -n 1 run.log; echo "the equivalence check passed a changed netlist"; exit 1; fi
+	@grep -i 'verdict' $(BUILD)/b1/tcam_top/eqcheck_bad/run.log | tail -n 1
+	@echo "the equivalence check failed the changed netlist, as it must"
 
 # The bad case turns the first AND2x2 of the partition's netlist of the
 # revision into an OR2x2, with the good run's reference and job: the checker
