@@ -13,6 +13,18 @@ all: place
 # the rounds are made again and rewrite databases that sign-off may be reading.
 A0_SIGNOFF ?= $(if $(wildcard $(BUILD)/extracted/tcam_part/done),$(BUILD)/extracted,$(BUILD)/signoff)
 
+# one make at a time in a build folder
+# A second make in the same folder stops here, so that it can't rewrite a
+# database or GDS under a running sign-off. Makes that this one starts share
+# its lock.
+ifeq ($(MAKELEVEL),0)
+MAKE_PID := $(shell echo $$PPID)
+BUILD_LOCK := $(shell mkdir -p $(BUILD) && scripts/build_lock.sh $(BUILD)/.make.lock $(MAKE_PID))
+ifneq ($(BUILD_LOCK),ok)
+$(error $(BUILD) is in use by make process $(BUILD_LOCK); wait for it to end or give another BUILD)
+endif
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
