@@ -4,6 +4,8 @@ THREADS ?= 8
 LEVELS  := tcam_part tcam_top
 SIGNOFF ?= signoff
 PYTHON  ?= python3
+# revisions that make signoff and make handoff build
+REVISIONS ?= a0 b0 c0 b1
 
 .PHONY: all ci ci-function ci-flow ci-early ci-bad signoff clean picture
 all: place
@@ -30,6 +32,7 @@ include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
 include eco/c0.mk
+include eco/b1.mk
 include flow/drop.mk
 include flow/handoff.mk
 
@@ -74,12 +77,13 @@ eco_checks = SIGNOFF_OUT=$(BUILD)/signoff CHECKS_DIR=$(BUILD)/checks_$(1) PIPE_P
   FINAL_DEF_tcam_top=$(BUILD)/$(1)/tcam_top/final/tcam_top.def
 B0_CHECKS = $(call eco_checks,b0,$(B0_PERIOD_PS))
 C0_CHECKS = $(call eco_checks,c0,$(C0_PERIOD_PS))
+B1_CHECKS = $(call eco_checks,b1,$(B1_PERIOD_PS))
 include flow/signoff.mk
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	-$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-runs SIGNOFF_SCHEDULE=1 A0_SIGNOFF=$(EXTRACTED)
-	@status=0; for step in $(SIGNOFF_CONFIGS) own-a0 own-b0 own-c0; do \
+	@status=0; for step in $(SIGNOFF_CONFIGS) $(REVISIONS:%=own-%); do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$step.status 2>/dev/null || echo "not run"); \
 	  echo "$$step: $$result"; [ "$$result" = 0 ] || status=1; done; exit $$status
 

@@ -1,19 +1,22 @@
 # hand-off views
 # For each revision and level: GDS, LEF, Liberty and SPEF of each corner, the
 # netlist, the SDC of each mode and the list of pins. A0 is read from the
-# layout flow's folders, and B0 and C0 from their rounds'.
+# layout flow's folders, and B0, C0 and B1 from their rounds'.
 HANDOFF := $(BUILD)/handoff
 CORNERS := slow typical fast
 MODES := func shift
 handoff_a0_part := $(BUILD)/tcam_part
 handoff_b0_part := $(BUILD)/b0/tcam_part
 handoff_c0_part := $(BUILD)/c0/tcam_part
+handoff_b1_part := $(BUILD)/b1/tcam_part
 handoff_a0_top := $(BUILD)/tcam_top
 handoff_b0_top := $(BUILD)/b0/tcam_top
 handoff_c0_top := $(BUILD)/c0/tcam_top
+handoff_b1_top := $(BUILD)/b1/tcam_top
 handoff_a0_period := 869.5
 handoff_b0_period := 833.3
 handoff_c0_period := 800.0
+handoff_b1_period := 833.3
 
 .PHONY: handoff pin-order
 
@@ -23,8 +26,8 @@ define eco_final_files
 $(addprefix $(BUILD)/$(1)/$(2)/final/$(2),.def .gds .v): $(BUILD)/$(1)/$(2)/final/$(2).odb
 	@test -f $$@
 endef
-$(foreach revision,b0 c0,$(foreach level,$(LEVELS),$(eval $(call eco_final_files,$(revision),$(level)))))
-handoff: handoff-a0 handoff-b0 handoff-c0
+$(foreach revision,b0 c0 b1,$(foreach level,$(LEVELS),$(eval $(call eco_final_files,$(revision),$(level)))))
+handoff: $(REVISIONS:%=handoff-%)
 
 # $(1) revision
 define handoff_rules
@@ -83,9 +86,9 @@ $(HANDOFF)/$(1)/pin_order.rst: $(handoff_$(1)_part)/final/tcam_part.def $(handof
 	  --def tcam_top=$(handoff_$(1)_top)/final/tcam_top.def --csv tcam_part=$$(@D)/tcam_part/pins.csv \
 	  --csv tcam_top=$$(@D)/tcam_top/pins.csv --rst $$@
 endef
-$(foreach revision,a0 b0 c0,$(eval $(call handoff_rules,$(revision))))
+$(foreach revision,a0 b0 c0 b1,$(eval $(call handoff_rules,$(revision))))
 
 # The pin order that Integration notes include comes from A0's final DEFs.
-# B0 and C0 keep every pin.
+# B0, C0 and B1 keep every pin.
 pin-order: $(HANDOFF)/a0/pin_order.rst
 	cp $< doc/pin_order.rst

@@ -15,13 +15,24 @@ SIGNOFF_PARALLEL ?= 4
 SPEF_JOBS ?= 2
 EXTRACTED := $(BUILD)/extracted
 C0_SIGNOFF_MODE ?= --record
+B1_SIGNOFF_MODE ?= --record
 signoff_mode_a0 = $(A0_SIGNOFF_MODE)
 signoff_mode_b0 = $(B0_SIGNOFF_MODE)
 signoff_mode_c0 = $(C0_SIGNOFF_MODE)
-SIGNOFF_CONFIGS := tcam_part tcam_top tcam_part.b0 tcam_top.b0 tcam_part.c0 tcam_top.c0
+signoff_mode_b1 = $(B1_SIGNOFF_MODE)
 
-.PHONY: signoff-runs $(foreach revision,a0 b0 c0,own-$(revision))
-signoff-runs: $(SIGNOFF_CONFIGS:%=$(SIGNOFF_STATUS)/%.status) $(foreach revision,a0 b0 c0,$(SIGNOFF_STATUS)/own-$(revision).status)
+# REVISIONS picks the revisions that are signed off. Each is built with those
+# that it starts from, A0 always.
+signoff_configs_a0 := tcam_part tcam_top
+signoff_configs_b0 := tcam_part.b0 tcam_top.b0
+signoff_configs_c0 := tcam_part.c0 tcam_top.c0
+signoff_configs_b1 := tcam_part.b1 tcam_top.b1
+SIGNOFF_CONFIGS := $(foreach revision,$(REVISIONS),$(signoff_configs_$(revision)))
+# a run that waits for another, where that one is signed off too
+after_run = $(if $(filter $(1),$(SIGNOFF_CONFIGS)),$(SIGNOFF_STATUS)/$(1).status)
+
+.PHONY: signoff-runs $(foreach revision,a0 b0 c0 b1,own-$(revision))
+signoff-runs: $(SIGNOFF_CONFIGS:%=$(SIGNOFF_STATUS)/%.status) $(REVISIONS:%=$(SIGNOFF_STATUS)/own-%.status)
 
 # sign-off's extraction alone
 # $(1) configuration, $(2) database it needs
@@ -43,6 +54,8 @@ $(B0_BUILD)/tcam_part/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED
 $(B0_BUILD)/tcam_top/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_top/done)
 $(C0_BUILD)/tcam_part/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_part.b0/done)
 $(C0_BUILD)/tcam_top/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_top.b0/done)
+$(B1_BUILD)/tcam_part/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_part.b0/done)
+$(B1_BUILD)/tcam_top/stamp/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_top.b0/done)
 
 # A top's round is timed on its partition's views of the same revision.
 $(B0_BUILD)/tcam_top/round1/inputs.sha256: $(b0_part_views) $(B0_BUILD)/tcam_part/final/tcam_part.odb
@@ -58,10 +71,13 @@ $(SIGNOFF_STATUS)/$(1).status: $(3)
 endef
 $(eval $(call signoff_run_rules,tcam_part,a0,tcam_part))
 $(eval $(call signoff_run_rules,tcam_top,a0,tcam_top $(HANDOFF)/a0/pin_order.rst $(SIGNOFF_STATUS)/tcam_part.status))
-$(eval $(call signoff_run_rules,tcam_part.b0,b0,b0-tcam_part | $(SIGNOFF_STATUS)/tcam_part.status))
-$(eval $(call signoff_run_rules,tcam_top.b0,b0,b0-tcam_top $(SIGNOFF_STATUS)/tcam_part.b0.status | $(SIGNOFF_STATUS)/tcam_top.status))
-$(eval $(call signoff_run_rules,tcam_part.c0,c0,c0-tcam_part | $(SIGNOFF_STATUS)/tcam_part.b0.status))
-$(eval $(call signoff_run_rules,tcam_top.c0,c0,c0-tcam_top $(SIGNOFF_STATUS)/tcam_part.c0.status | $(SIGNOFF_STATUS)/tcam_top.b0.status))
+$(eval $(call signoff_run_rules,tcam_part.b0,b0,b0-tcam_part | $(call after_run,tcam_part)))
+$(eval $(call signoff_run_rules,tcam_top.b0,b0,b0-tcam_top $(SIGNOFF_STATUS)/tcam_part.b0.status | $(call after_run,tcam_top)))
+$(eval $(call signoff_run_rules,tcam_part.c0,c0,c0-tcam_part | $(call after_run,tcam_part.b0)))
+$(eval $(call signoff_run_rules,tcam_top.c0,c0,c0-tcam_top $(SIGNOFF_STATUS)/tcam_part.c0.status | $(call after_run,tcam_top.b0)))
+$(eval $(call signoff_run_rules,tcam_part.b1,b1,b1-tcam_part | $(call after_run,tcam_part.c0) $(call after_run,tcam_part.b0)))
+$(eval $(call signoff_run_rules,tcam_top.b1,b1,b1-tcam_top $(HANDOFF)/b1/pin_order.rst $(SIGNOFF_STATUS)/tcam_part.b1.status \
+  | $(call after_run,tcam_top.c0) $(call after_run,tcam_top.b0)))
 
 # own checks of each revision, on sign-off's netlists and parasitics
 # They run one at a time, since each flat timing session holds the whole
@@ -79,3 +95,5 @@ $(eval $(call own_check_rules,b0,$(SIGNOFF_STATUS)/tcam_part.b0.status $(SIGNOFF
   eqcheck-b0 eqcheck-b0-bad scan-shift flat-timing check-targets check-eco-layout $$(B0_CHECKS)))
 $(eval $(call own_check_rules,c0,$(SIGNOFF_STATUS)/tcam_part.c0.status $(SIGNOFF_STATUS)/tcam_top.c0.status,\
   eqcheck-c0 eqcheck-c0-bad scan-shift flat-timing check-targets check-eco-layout c0-drop $$(C0_CHECKS)))
+$(eval $(call own_check_rules,b1,$(SIGNOFF_STATUS)/tcam_part.b1.status $(SIGNOFF_STATUS)/tcam_top.b1.status,\
+  eqcheck-b1 eqcheck-b1-bad scan-shift flat-timing check-targets check-eco-layout $$(B1_CHECKS)))
