@@ -5,7 +5,7 @@ EQCHECK := eqcheck
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 .SECONDEXPANSION:
-.PHONY: synth bench xprop xprop-bad eqcheck eqcheck-b0 eqcheck-b0-bad eqcheck-c0 eqcheck-c0-bad equiv FORCE
+.PHONY: synth bench bench-b1 xprop xprop-bad eqcheck eqcheck-b0 eqcheck-b0-bad eqcheck-c0 eqcheck-c0-bad equiv FORCE
 
 SYNTH_WORK := $(BUILD)/synth_work
 comma := ,
@@ -106,7 +106,7 @@ $(BUILD)/b1/tcam_top/synth/tcam_top.v: $(BUILD)/b1/tcam_top/synth/inputs.sha256
 TB_TOP ?= tcam_tb
 XPROP_TOP ?= tcam_xprop_tb
 SEED ?= 1
-BENCH_TESTS := workload lookup clear ring rebuild tables write_rate pipe_reset test_mode ring_reset reset_crossing
+BENCH_TESTS := workload lookup clear ring rebuild tables write_rate pipe_reset test_mode ring_reset reset_crossing enable
 BENCH_SOURCES = $(sort $(wildcard rtl/*.v models/*.v model/*.sv))
 BENCH_OPTIONS := --timescale 1ns/1ps --threads 1
 # kit models of the cells that the RTL instantiates
@@ -126,6 +126,45 @@ $(BUILD)/bench/%.log: $(BUILD)/bench/inputs.sha256
 	  > $@.run 2> $(@D)/$*.stderr || { tail -n 20 $@.run $(@D)/$*.stderr; exit 1; }
 	@tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; echo "$*: no BENCH PASS"; exit 1; }
 	mv $@.run $@
+
+# Revision B1: the same runs on B1's RTL, with its define on the RTL, the
+# model and the bench, at B1's pipe clock.
+B1_BENCH_OPTIONS := $(BENCH_OPTIONS) -DTCAM_B1
+B1_BENCH_PERIOD_NS ?= 0.8333
+
+$(BUILD)/b1/bench/inputs.sha256: FORCE
+	$(call stamp,$(BENCH_SOURCES) $(wildcard tb/*.sv) $(CELL_MODELS),$(SEED) $(B1_BENCH_OPTIONS) $(B1_BENCH_PERIOD_NS))
+
+.PHONY: $(BENCH_TESTS:%=bench-b1-%)
+bench-b1: $(BENCH_TESTS:%=$(BUILD)/b1/bench/%.log)
+$(BENCH_TESTS:%=bench-b1-%): bench-b1-%: $(BUILD)/b1/bench/%.log
+
+$(BUILD)/b1/bench/%.log: $(BUILD)/b1/bench/inputs.sha256
+	$(POPPY) sim $(B1_BENCH_OPTIONS) --top $(TB_TOP) --seed $(SEED) $(addprefix -v ,$(CELL_MODELS)) \
+	  $(BENCH_SOURCES) tb/tcam_tb.sv +test=$* +period_ns=$(B1_BENCH_PERIOD_NS) \
+	  > $@.run 2> $(@D)/$*.stderr || { tail -n 20 $@.run $(@D)/$*.stderr; exit 1; }
+	@tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; echo "b1 $*: no BENCH PASS"; exit 1; }
+	mv $@.run $@
+
+# mutants of B1's logic
+# Each patch in tests/cases/b1_faults changes one place of the TCAM_B1 logic,
+# and the enable run, which passes on the sources as they are, must end in
+# BENCH FAIL on a copy with the patch applied. Sign-off plants the same patches as faults.
+B1_FAULTS := $(sort $(wildcard tests/cases/b1_faults/*.patch))
+B1_MUTANTS := $(BUILD)/b1/mutants
+.PHONY: b1-mutants
+b1-mutants: $(BUILD)/b1/bench/enable.log
+	@rm -rf $(B1_MUTANTS)
+	@status=0; for fault in $(B1_FAULTS); do \
+	  name=$$(basename $$fault .patch); copy=$(B1_MUTANTS)/$$name; mkdir -p $$copy; \
+	  cp -r rtl models model tb $$copy/; \
+	  patch -s -d $$copy -p1 < $$fault || { echo "$$name: the patch does not apply"; exit 1; }; \
+	  if (cd $$copy && $(POPPY) sim $(B1_BENCH_OPTIONS) --top $(TB_TOP) --seed $(SEED) $(addprefix -v ,$(CELL_MODELS)) \
+	    $(BENCH_SOURCES) tb/tcam_tb.sv +test=enable +period_ns=$(B1_BENCH_PERIOD_NS) > run.log 2>&1) \
+	    && tail -n 1 $$copy/run.log | grep -qx 'BENCH PASS'; then echo "$$name: survived"; status=1; \
+	  elif tail -n 1 $$copy/run.log | grep -q '^BENCH FAIL'; then echo "$$name: caught, $$(tail -n 1 $$copy/run.log)"; \
+	  else echo "$$name: the run did not finish"; tail -n 3 $$copy/run.log; status=1; fi; \
+	done; exit $$status
 
 # four-state test
 # $(call xprop_sim,SOURCES,LOG,STDERR)
@@ -153,6 +192,27 @@ xprop-bad:
 	  || { echo "the four-state test should name res_valid alone"; exit 1; }
 	@tail -n 1 $(XPROP_BAD_LOG) | grep -qx 'XPROP FAIL' || { tail -n 2 $(XPROP_BAD_LOG); echo "no XPROP FAIL"; exit 1; }
 	@echo "the four-state test failed the bad result register, as it must"
+
+# Revision B1: the same test on B1's RTL, which must also hold the partition
+# enables known after reset. Its bad case keeps them out of reset.
+.PHONY: xprop-b1 xprop-b1-bad
+xprop-b1: $(BUILD)/b1/bench/xprop.log
+$(BUILD)/b1/bench/xprop.log: $(BUILD)/b1/bench/inputs.sha256
+	$(call xprop_sim,-DTCAM_B1 $(BENCH_SOURCES),$@.run,$(@D)/xprop.stderr) \
+	  || { tail -n 20 $@.run $(@D)/xprop.stderr; exit 1; }
+	mv $@.run $@
+
+XPROP_B1_BAD := $(BUILD)/b1/bench/xprop_bad
+xprop-b1-bad:
+	@mkdir -p $(XPROP_B1_BAD)
+	@perl -pe 's/part_enable_q <= 4.hf;/part_enable_q <= part_enable_q;/' rtl/tcam_merge.v > $(XPROP_B1_BAD)/tcam_merge.v
+	@! cmp -s rtl/tcam_merge.v $(XPROP_B1_BAD)/tcam_merge.v || { echo "no enable reset to take out"; exit 1; }
+	@if $(call xprop_sim,-DTCAM_B1 $(filter-out rtl/tcam_merge.v,$(BENCH_SOURCES)) $(XPROP_B1_BAD)/tcam_merge.v,\
+	  $(XPROP_B1_BAD)/xprop.log,$(XPROP_B1_BAD)/xprop.stderr); then \
+	  tail -n 2 $(XPROP_B1_BAD)/xprop.log; echo "the four-state test passed enables without a reset"; exit 1; fi
+	@grep -m 1 'unknown partition enables' $(XPROP_B1_BAD)/xprop.log \
+	  || { tail -n 5 $(XPROP_B1_BAD)/xprop.log; echo "the four-state test did not name the enables"; exit 1; }
+	@echo "the four-state test failed the enables without a reset, as it must"
 
 # scan shift
 CHECKS_DIR ?= $(BUILD)/checks
