@@ -9,7 +9,13 @@ package tcam_model_pkg;
   localparam int LOC_ACTION = LOC_MASK + 8;
   localparam int LOC_BOUND = LOC_ACTION + 2048;
   localparam int LOC_BANK = LOC_BOUND + 4;
+`ifdef TCAM_B1
+  // revision B1: the four partition enables, bit p for partition p
+  localparam int LOC_ENABLE = LOC_BANK + 1;
+  localparam int LOCATIONS = LOC_ENABLE + 1;
+`else
   localparam int LOCATIONS = LOC_BANK + 1;
+`endif
 
   localparam byte WAITING = 0;
   localparam byte TAKEN = 1;
@@ -202,7 +208,19 @@ package tcam_model_pkg;
       end
       search = search_key(key);
       plain = overlay.size() == 0;
+`ifdef TCAM_B1
+      // every partition is looked up, and only an enabled one gives the result
+      entry = get(LOC_ENABLE);
+      if (entry.known[3:0] != 4'hf) begin
+        unknown = 1'b1;
+        return result;
+      end
+`endif
       for (int p = 0; p < 4; p++) begin
+`ifdef TCAM_B1
+        if (!get(LOC_ENABLE).value[p])
+          continue;
+`endif
         for (int h = 0; h < 2; h++) begin
           entry = plain ? store.entries[mask_loc(p, h)] : get(mask_loc(p, h));
           if ((entry.known & implemented(h)) != implemented(h)) begin
@@ -280,6 +298,16 @@ package tcam_model_pkg;
           locs.push_back(LOC_BANK);
           values.push_back(value);
         end
+`ifdef TCAM_B1
+        // partition enables: address bits 3:0, the rest and the data ignored
+        3'd6: begin
+          value = '0;
+          value.value[3:0] = w.address[3:0];
+          value.known = '1;
+          locs.push_back(LOC_ENABLE);
+          values.push_back(value);
+        end
+`endif
         3'd5: begin
           v = w.address[7:0];
           if (v < 64)
@@ -321,7 +349,7 @@ package tcam_model_pkg;
         put(undo.locs[i], undo.old[i], direct);
     endfunction
 
-    // masks, boundaries and active bank return to zero
+    // masks, boundaries and active bank return to zero (B1: every enable to 1)
     function void clear_registers(bit direct);
       entry_t zero;
       zero = '{value: '0, known: '1};
@@ -329,6 +357,10 @@ package tcam_model_pkg;
         put(loc, zero, direct);
       for (int loc = LOC_BOUND; loc <= LOC_BANK; loc++)
         put(loc, zero, direct);
+`ifdef TCAM_B1
+      // a pipe reset sets every partition enable
+      put(LOC_ENABLE, '{value: 256'hf, known: '1}, direct);
+`endif
     endfunction
 
     // Test mode opens every clock gate, and the masks and boundaries then load
@@ -340,6 +372,11 @@ package tcam_model_pkg;
         put(loc, lost, direct);
       for (int loc = LOC_BOUND; loc < LOC_BANK; loc++)
         put(loc, lost, direct);
+`ifdef TCAM_B1
+      // the enables are scan registers of the top's pipe chains, undefined
+      // after test mode until a pipe reset or a target-6 write
+      put(LOC_ENABLE, lost, direct);
+`endif
     endfunction
 
     function bit same_overlay(tcam_view other);
@@ -766,8 +803,14 @@ package tcam_model_pkg;
       int side;
       bit maybe_reset;
 
+`ifdef TCAM_B1
+      // target 6 writes the partition enables, target 7 is discarded
+      if (target > 3'd6)
+        return;
+`else
       if (target > 3'd5)
         return;
+`endif
       // a write taken in test mode may change any table
       if (test_mode) begin
         $display("MODEL: a write completed in test mode at %0.3f ns, which leaves every table undefined", now_ns);

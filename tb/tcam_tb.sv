@@ -220,6 +220,8 @@ module tcam_tb;
   int window_high = 0;
   int window_results = 0;
   bit [103:0] key_list [$];
+  // edges whose key_valid the enable run sets, whatever the plan
+  bit forced_valid [int];
 
   function automatic void set_keys(int mode, int period = 128, int percent = 50);
     key_mode = mode;
@@ -324,6 +326,11 @@ module tcam_tb;
       m.idle.push_back(0);
     end
     m.write_here = hops == 0 && target <= 5;
+`ifdef TCAM_B1
+    // B1 takes target 6 as a write, under the sender's rate
+    if (hops == 0 && target == 6)
+      m.write_here = 1'b1;
+`endif
     m.start_edge = 0;
     return m;
   endfunction
@@ -399,6 +406,8 @@ module tcam_tb;
     valid = plan_key();
     if (key_source == SOURCE_LIST && key_list.size() == 0)
       valid = 1'b0;
+    if (forced_valid.exists(pipe_edge + 1))
+      valid = forced_valid[pipe_edge + 1];
     key_valid <= valid;
     if (valid && key_source == SOURCE_LIST)
       key_data <= key_list.pop_front();
@@ -1163,6 +1172,12 @@ module tcam_tb;
       for (int i = 0; i < 3; i++)
         send(make_message(1 + $urandom_range(14), $urandom_range(7), 16'($urandom), random_data()));
       send(make_message(0, 6 + $urandom_range(1), 16'($urandom), random_data()));
+`ifdef TCAM_B1
+      // B1 takes target 6 as a write, and a write taken in test mode may
+      // change any table: the taken message is target 7 here
+      ring_queue[$].flits[0][11:9] = 3'd7;
+      ring_queue[$].write_here = 1'b0;
+`endif
       #(20.0 + $urandom_range(100000) / 1000.0);
       length = round % 2 ? 32.0 : 32.0 + $urandom_range(40000) / 1000.0;
       case (round % 3)
@@ -1639,6 +1654,507 @@ module tcam_tb;
     present_keys();
   endtask
 
+  // Revision B1: partition enables (target 6)
+  //
+  // Each partition holds one rule for each of four key types, told apart by
+  // the value of slice 4: a key of type j matches rule en_rule[j] of every
+  // partition p >= j, so that the enables decide which partition gives the
+  // result, or none. The same stimulus runs on A0, which takes and discards
+  // target 6 as it does target 7: the model checks every result, and the
+  // run's own checks expect all four partitions enabled there.
+`ifdef TCAM_B1
+  localparam bit REVISION_B1 = 1'b1;
+`else
+  localparam bit REVISION_B1 = 1'b0;
+`endif
+  int en_sel [4] = '{2, 19, 36, 53};
+  int en_rule [4] = '{9, 77, 140, 251};
+  // key types that partition p matches, by its rows and mask
+  bit [3:0] en_types [4] = '{default: 4'b0};
+  // enables after the last target-6 write applied in B1
+  bit [3:0] en_now = 4'hf;
+  int enable_checks = 0;
+
+  function automatic row_t en_mask();
+    row_t row = '0;
+    foreach (en_rule[j])
+      row[en_rule[j]] = 1'b1;
+    return row;
+  endfunction
+
+  function automatic void all_types();
+    slice_values[4] = {};
+    foreach (en_sel[j])
+      slice_values[4].push_back(en_sel[j]);
+  endfunction
+
+  // partition whose rule a key of type j gives with these enables, or -1
+  function automatic int en_winner(bit [3:0] enables, int j);
+    for (int p = 0; p < 4; p++)
+      if (enables[p] && en_types[p][j])
+        return p;
+    return -1;
+  endfunction
+
+  function automatic ring_message enable_message_step(int target, bit [3:0] enables, bit [11:0] high);
+    ring_message m = make_message(0, target, 16'(enables), random_data());
+    m.flits[1] = {high, enables};
+    m.write_here = 1'b1;
+    return m;
+  endfunction
+
+  task automatic program_partition_step(int p);
+    int values [$];
+    for (int s = 0; s < 16; s++)
+      if (s == 4) begin
+        for (int j = 0; j < 4; j++)
+          write_row(p, 4, 0, en_sel[j], j <= p ? row_t'(1) << en_rule[j] : '0);
+      end else begin
+        values_of(s, values);
+        write_row(p, s, 0, values[0], '1);
+      end
+    write_mask(p, 0, en_mask());
+  endtask
+
+  task automatic restore_masks_step();
+    for (int p = 0; p < 4; p++)
+      write_mask(p, 0, en_mask());
+  endtask
+
+  // the run's own counts of the results in a window
+  bit tally_on = 1'b0;
+  int tally_results = 0;
+  int tally_misses = 0;
+  int tally_hits = 0;
+  int tally_dirty = 0;
+  logic [10:0] tally_index = '0;
+
+  always @(negedge pipe_clk)
+    if (tally_on && res_valid === 1'b1) begin
+      tally_results++;
+      if (res_hit !== 1'b1) begin
+        tally_misses++;
+        if (res_index !== '0 || res_action !== '0)
+          tally_dirty++;
+      end else if (res_index === tally_index)
+        tally_hits++;
+    end
+
+  // Keys of each type in turn: each result must come from the partition
+  // that the enables (B1) or all four partitions (A0) select, or be a miss.
+  task automatic check_enables_step(bit [3:0] enables);
+    bit [3:0] active;
+    int part;
+    active = REVISION_B1 ? enables : 4'hf;
+    for (int j = 0; j < 4; j++) begin
+      part = en_winner(active, j);
+      slice_values[4] = {en_sel[j]};
+      pipe_cycles(LATENCY + 2);
+      tally_results = 0;
+      tally_misses = 0;
+      tally_hits = 0;
+      tally_dirty = 0;
+      tally_index = part < 0 ? 11'd0 : 11'(part * 512 + en_rule[j]);
+      tally_on = 1'b1;
+      pipe_cycles(20);
+      tally_on = 1'b0;
+      if (tally_results < 5)
+        report($sformatf("enables %b, key type %0d: only %0d results", enables, j, tally_results));
+      else if (part < 0 && tally_misses != tally_results)
+        report($sformatf("enables %b, key type %0d: %0d of %0d results hit, where no enabled partition matches",
+                         enables, j, tally_results - tally_misses, tally_results));
+      else if (part >= 0 && tally_hits != tally_results)
+        report($sformatf("enables %b, key type %0d: %0d of %0d results give rule %0d of partition %0d",
+                         enables, j, tally_hits, tally_results, en_rule[j], part));
+      if (tally_dirty != 0)
+        report($sformatf("enables %b, key type %0d: %0d misses with a nonzero index or action", enables, j, tally_dirty));
+      enable_checks++;
+    end
+    all_types();
+  endtask
+
+  // key_valid forced at chosen pipe edges, after the traffic plan
+  function automatic real pipe_edge_time(int index);
+    return pipe_first_edge_ns + (index - 1) * pipe_period_ns;
+  endfunction
+
+  function automatic int edge_after(real t);
+    return int'($floor((t - pipe_first_edge_ns) / pipe_period_ns)) + 2;
+  endfunction
+
+  int slot_edge = 0;
+
+  // Sends the messages back to back and presents a key in every cycle from
+  // just before the first completes until every one of them is surely ready
+  // (2 ring_clk and 10 pipe_clk cycles after the last completes, at most 110
+  // cycles), then leaves one empty slot for each message, consecutive, with
+  // keys on both sides: the writes take those slots in message order. With
+  // reset_k above 0, a 32 ns pipe reset takes effect at edge reset_k after
+  // the first slot (the write's M0 edge is edge 8).
+  task automatic slot_writes_step(ring_message msgs [$], int reset_k);
+    real done_first;
+    real done_last;
+    int first_key;
+    int last_key;
+    wait_ring_idle();
+    pipe_cycles(2);
+    foreach (msgs[i])
+      send(msgs[i]);
+    while (ring_queue.size() == msgs.size())
+      @(posedge ring_clk);
+    done_first = last_write_done_ns;
+    done_last = done_first + (msgs.size() - 1) * 18 * RING_PERIOD_NS;
+    first_key = edge_after(done_first - 2.0);
+    slot_edge = edge_after(done_last + model.bound_ns + 1.0);
+    last_key = slot_edge + msgs.size() + 16;
+    if (first_key <= pipe_edge + 2)
+      report("slot_writes: the first message completes too soon to plan its keys");
+    for (int e = first_key; e < last_key; e++)
+      forced_valid[e] = e < slot_edge || e >= slot_edge + msgs.size();
+    if (reset_k > 0) begin
+      wait_until(pipe_edge_time(slot_edge + reset_k - 3) + pipe_period_ns / 2.0);
+      pipe_reset_pulse(32.0);
+    end
+    while (pipe_edge < last_key)
+      @(posedge pipe_clk);
+    forced_valid.delete();
+    wait_ring_idle();
+    if (last_write_done_ns < done_last - 0.01 || last_write_done_ns > done_last + 0.01)
+      report($sformatf("slot_writes: the last message completed at %0.3f ns, not %0.3f ns as planned",
+                       last_write_done_ns, done_last));
+  endtask
+
+  // one target-6 write in a slot between two keys, whose types are those
+  // that the change of enables shows
+  task automatic enable_slot_step(bit [3:0] enables, int reset_k, int high);
+    ring_message msgs [$];
+    slice_values[4] = {};
+    for (int j = 0; j < 4; j++)
+      if (en_winner(en_now, j) != en_winner(enables, j))
+        slice_values[4].push_back(en_sel[j]);
+    if (slice_values[4].size() == 0)
+      all_types();
+    msgs.push_back(enable_message_step(6, enables, high < 0 ? 12'($urandom) : 12'(high)));
+    slot_writes_step(msgs, reset_k);
+    all_types();
+    en_now = reset_k > 0 ? 4'hf : enables;
+  endtask
+
+  // The simulator inlines a task at every call, loops unrolled, so the
+  // larger steps of the enable run each run in one process of their own,
+  // which the run's tasks below ask for and wait on.
+  localparam int EN_IDLE = 0;
+  localparam int EN_PROGRAM = 1;
+  localparam int EN_MASKS = 2;
+  localparam int EN_CHECK = 3;
+  localparam int EN_SLOT = 4;
+  localparam int EN_ENABLE_SLOT = 5;
+  localparam int EN_MESSAGE = 6;
+  localparam int EN_QUIET = 7;
+  localparam int EN_WRITE = 8;
+  int en_request = EN_IDLE;
+  int en_arg_int = 0;
+  int en_arg_reset = 0;
+  int en_arg_high = 0;
+  bit [3:0] en_arg_enables = 4'h0;
+  ring_message en_arg_msgs [$];
+  ring_message en_made = null;
+  bit [15:0] en_arg_address = '0;
+  row_t en_arg_row = '0;
+
+  initial
+    forever begin
+      wait (en_request != EN_IDLE);
+      case (en_request)
+        EN_PROGRAM: program_partition_step(en_arg_int);
+        EN_MASKS: restore_masks_step();
+        EN_CHECK: check_enables_step(en_arg_enables);
+        EN_SLOT: slot_writes_step(en_arg_msgs, en_arg_reset);
+        EN_ENABLE_SLOT: enable_slot_step(en_arg_enables, en_arg_reset, en_arg_high);
+        EN_MESSAGE: en_made = enable_message_step(en_arg_int, en_arg_enables, 12'(en_arg_high));
+        EN_QUIET: wait_quiet();
+        EN_WRITE: send(make_message(0, en_arg_int, en_arg_address, en_arg_row));
+        default: ;
+      endcase
+      en_request = EN_IDLE;
+    end
+
+  task automatic en_step(int request);
+    en_request = request;
+    wait (en_request == EN_IDLE);
+  endtask
+
+  task automatic program_partition(int p);
+    en_arg_int = p;
+    en_step(EN_PROGRAM);
+  endtask
+
+  task automatic restore_masks();
+    en_step(EN_MASKS);
+  endtask
+
+  task automatic check_enables(bit [3:0] enables);
+    en_arg_enables = enables;
+    en_step(EN_CHECK);
+  endtask
+
+  task automatic slot_writes(ring_message msgs [$], int reset_k = 0);
+    en_arg_msgs = msgs;
+    en_arg_reset = reset_k;
+    en_step(EN_SLOT);
+  endtask
+
+  task automatic enable_slot(bit [3:0] enables, int reset_k = 0, int high = -1);
+    en_arg_enables = enables;
+    en_arg_reset = reset_k;
+    en_arg_high = high;
+    en_step(EN_ENABLE_SLOT);
+  endtask
+
+  // a message of target 6 or 7 with these bits 3:0 and high in bits 15:4
+  task automatic enable_message(int target, bit [3:0] enables, int high, output ring_message m);
+    en_arg_int = target;
+    en_arg_enables = enables;
+    en_arg_high = high;
+    en_step(EN_MESSAGE);
+    m = en_made;
+  endtask
+
+  task automatic en_quiet();
+    en_step(EN_QUIET);
+  endtask
+
+  // a table write of target 0 to 3
+  task automatic en_write(int target, bit [15:0] address, row_t row);
+    en_arg_int = target;
+    en_arg_address = address;
+    en_arg_row = row;
+    en_step(EN_WRITE);
+  endtask
+
+  task automatic test_enable();
+    ring_message m;
+    ring_message msgs [$];
+    bit [15:0] zero [6] = '{0, 0, 0, 0, 0, 0};
+    row_t row;
+    int reset_edges [4] = '{1, 4, 8, 9};
+    bit [3:0] before_reset [4] = '{4'b0110, 4'b1010, 4'b0000, 4'b0101};
+    bit [3:0] dropped [4] = '{4'b1001, 4'b0000, 4'b0011, 4'b1100};
+    start_up();
+    // The traffic below keeps every queue short, so messages follow each
+    // other on the ring without the sender's spacing.
+    write_spacing_ns = 0.0;
+    single_universe();
+    all_types();
+    key_source = SOURCE_UNIVERSE;
+    set_keys(KEYS_PERIODIC, 16);
+
+    // the old generation in partitions 0 and 1, under the enables of reset
+    foreach (en_rule[j])
+      en_write(2, 16'(en_rule[j]), random_data());
+    program_partition(0);
+    program_partition(1);
+    en_quiet();
+    en_types[0] = 4'b0001;
+    en_types[1] = 4'b0011;
+    check_enables(4'b1111);
+
+    // the new generation written into disabled partitions 2 and 3, then the
+    // swap in one write, in a slot between two keys
+    enable_slot(4'b0011);
+    program_partition(2);
+    program_partition(3);
+    en_quiet();
+    en_types[2] = 4'b0111;
+    en_types[3] = 4'b1111;
+    check_enables(4'b0011);
+    enable_slot(4'b1100);
+    en_quiet();
+    check_enables(4'b1100);
+
+    // a table write in the slot before the enable write: the first key after
+    // them sees both
+    slice_values[4] = {en_sel[0], en_sel[1], en_sel[3]};
+    msgs = {};
+    msgs.push_back(make_message(0, 2, 16'(en_rule[0]), random_data()));
+    enable_message(6, 4'b0110, int'($urandom_range(4095)), m);
+    msgs.push_back(m);
+    slot_writes(msgs);
+    en_now = 4'b0110;
+    all_types();
+    en_quiet();
+    check_enables(4'b0110);
+    // and one in the slot after it: partition 0 loses its rule of type 0
+    row = en_mask();
+    row[en_rule[0]] = 1'b0;
+    msgs = {};
+    enable_message(6, 4'b1001, int'($urandom_range(4095)), m);
+    msgs.push_back(m);
+    msgs.push_back(make_message(0, 1, mask_address(0, 0), row));
+    slot_writes(msgs);
+    en_now = 4'b1001;
+    en_quiet();
+    en_types[0] = 4'b0000;
+    check_enables(4'b1001);
+    en_write(1, mask_address(0, 0), en_mask());
+    en_quiet();
+    en_types[0] = 4'b0001;
+
+    // every partition disabled: every result a miss
+    enable_slot(4'b0000);
+    en_quiet();
+    check_enables(4'b0000);
+
+    // disabled partitions 0 to 2 match, and enabled partition 3 gives the result
+    enable_slot(4'b1000);
+    en_quiet();
+    check_enables(4'b1000);
+
+    // address bits above 3 set are ignored
+    enable_slot(4'b0101, 0, 12'hfff);
+    en_quiet();
+    check_enables(4'b0101);
+
+    // a change and its repeat in consecutive slots, a repeat alone, and two
+    // different writes in consecutive slots, the later one staying
+    msgs = {};
+    enable_message(6, 4'b1010, 12'hfff, m);
+    msgs.push_back(m);
+    enable_message(6, 4'b1010, int'($urandom_range(4095)), m);
+    msgs.push_back(m);
+    slot_writes(msgs);
+    en_now = 4'b1010;
+    enable_slot(4'b1010, 0, 12'h5a5);
+    en_quiet();
+    check_enables(4'b1010);
+    msgs = {};
+    enable_message(6, 4'b0011, int'($urandom_range(4095)), m);
+    msgs.push_back(m);
+    enable_message(6, 4'b0110, int'($urandom_range(4095)), m);
+    msgs.push_back(m);
+    slot_writes(msgs);
+    en_now = 4'b0110;
+    en_quiet();
+    check_enables(4'b0110);
+
+    // A pipe reset that takes effect between an enable write's slot and its
+    // M0 edge (edges 1 to 8 after the slot) drops the write, and one after
+    // it clears what the write set: every enable is 1 after the reset. The
+    // masks are cleared too, and are sent again.
+    foreach (reset_edges[r]) begin
+      enable_slot(before_reset[r]);
+      en_quiet();
+      enable_slot(dropped[r], reset_edges[r]);
+      pipe_cycles(12);
+      restore_masks();
+      en_quiet();
+      check_enables(4'b1111);
+    end
+
+    // a ring reset alone keeps the enables, and discards an enable write
+    // that it cuts
+    enable_slot(4'b0110);
+    en_quiet();
+    ring_reset_pulse(32.0 + $urandom_range(20000) / 1000.0);
+    pipe_cycles(20);
+    check_enables(4'b0110);
+    enable_message(6, 4'b1001, int'($urandom_range(4095)), m);
+    send(m);
+    wait_write_started();
+    wait_until(last_write_done_ns - 40.0);
+    ring_reset_pulse(32.0);
+    en_quiet();
+    check_enables(4'b0110);
+
+    // target 7 is taken and discarded, here in a slot between two keys that
+    // its bits 3:0 would change, and a target-6 message with hops left is
+    // forwarded
+    slice_values[4] = {};
+    for (int j = 0; j < 4; j++)
+      if (en_winner(en_now, j) != en_winner(4'b1001, j))
+        slice_values[4].push_back(en_sel[j]);
+    msgs = {};
+    enable_message(7, 4'b1001, int'($urandom_range(4095)), m);
+    msgs.push_back(m);
+    slot_writes(msgs);
+    all_types();
+    enable_message(6, 4'b1001, int'($urandom_range(4095)), m);
+    m.flits[0][15:12] = 4'd1;
+    m.write_here = 1'b0;
+    send(m);
+    en_quiet();
+    check_enables(4'b0110);
+
+    // Tables of a disabled partition are written as usual. Partition 1,
+    // disabled, gets a rule of type 2 and loses its rule of type 0, and the
+    // action of type 1 changes; then it is enabled.
+    enable_slot(4'b1100);
+    row = '0;
+    row[en_rule[2]] = 1'b1;
+    en_write(0, match_address(1, 4, 0, en_sel[2]), row);
+    row[en_rule[1]] = 1'b1;
+    en_write(1, mask_address(1, 0), row);
+    en_write(2, 16'(en_rule[1]), random_data());
+    en_quiet();
+    en_types[1] = 4'b0110;
+    check_enables(4'b1100);
+    enable_slot(4'b1110);
+    en_quiet();
+    check_enables(4'b1110);
+    en_write(0, match_address(1, 4, 0, en_sel[2]), '0);
+    en_write(1, mask_address(1, 0), en_mask());
+    en_quiet();
+    en_types[1] = 4'b0011;
+    check_enables(4'b1110);
+
+    // Scan. With test_mode high the enables are registers of the top's pipe
+    // chains, and after it falls they are undefined until a target-6 write
+    // or a pipe reset, as the masks and boundaries are: both ways are
+    // checked here. Capture with a scan shift between (scan_en high, chains
+    // stitched in layout) is not reachable in this RTL bench: that the
+    // enable registers sit in chains 0 to 5 and shift from scan_in to
+    // scan_out is left to the layout's scan shift check (make
+    // scan-shift-tcam_top on B1's netlist). No key is presented in test
+    // mode: its results are not defined (the test_mode run checks their
+    // form), and with the masks lost they read match rows that this run
+    // never wrote.
+    set_keys(KEYS_NONE);
+    pipe_cycles(LATENCY + 4);
+    avoid_edges();
+    set_test_mode(1'b1);
+    pipe_cycles(60);
+    avoid_edges();
+    set_test_mode(1'b0);
+    // no key until the masks, the boundaries and the enables are sent again
+    write_bounds(0, 0, zero, zero);
+    write_bounds(0, 1, zero, zero);
+    for (int p = 0; p < 4; p++)
+      for (int h = 0; h < 2; h++)
+        en_write(1, mask_address(p, h), h == 0 ? en_mask() : '0);
+    enable_message(6, 4'b1001, int'($urandom_range(4095)), m);
+    send(m);
+    en_quiet();
+    en_now = 4'b1001;
+    set_keys(KEYS_PERIODIC, 16);
+    check_enables(4'b1001);
+    // test mode again, then a pipe reset
+    set_keys(KEYS_NONE);
+    pipe_cycles(LATENCY + 4);
+    avoid_edges();
+    set_test_mode(1'b1);
+    pipe_cycles(60);
+    avoid_edges();
+    set_test_mode(1'b0);
+    pipe_reset_pulse(32.0);
+    pipe_cycles(8);
+    en_now = 4'hf;
+    restore_masks();
+    en_quiet();
+    set_keys(KEYS_PERIODIC, 16);
+    check_enables(4'b1111);
+    $display("enable run: %0d checks of the enables by key type", enable_checks);
+  endtask
+
   // run
 
   initial begin
@@ -1687,6 +2203,7 @@ module tcam_tb;
       "test_mode": test_test_mode();
       "reset_crossing": test_reset_crossing();
       "tables": test_tables();
+      "enable": test_enable();
       default: report($sformatf("unknown test %s", test_name));
     endcase
 

@@ -118,6 +118,14 @@ module tcam_xprop_tb;
       failures++;
       $error("no lookup returned a result");
     end
+`ifdef TCAM_B1
+    // The enables mask hits only once a mask is written, which this run never
+    // does, so they are checked where they are held.
+    if ($isunknown(dut.u_merge.part_enable_q)) begin
+      failures++;
+      $error("unknown partition enables after reset: %b", dut.u_merge.part_enable_q);
+    end
+`endif
     $display("checked %0d cycles, %0d results, %0d failures", checked, results, failures);
     if (failures == 0)
       $display("XPROP PASS");
