@@ -374,8 +374,9 @@ proc spare_legalise {} {
 }
 
 # dont_touch on the spares and their tie nets, so that repairs neither size,
-# remove nor rebuffer them. Set it once the cells are wired and their supply
-# pins joined; a metal-only change takes it off the cells that it uses first.
+# remove nor rebuffer them. The database then refuses any change to their
+# pins, so a metal-only change clears it first on the cells and tie nets that
+# it uses.
 proc spare_hold {} {
   set block [ord::get_db_block]
   set count 0

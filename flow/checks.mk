@@ -36,9 +36,11 @@ SCAN_NETLISTS_tcam_part = $(FINAL_NETLIST_tcam_part)
 SCAN_NETLISTS_tcam_top = $(FINAL_NETLIST_tcam_top) $(FINAL_NETLIST_tcam_part)
 SCAN_NETLISTS_scan_case = $(FLOW_ROOT)/tests/cases/scan_shift_bad.v
 SCAN_HOLD := --hold scan_en=1 --hold test_mode=1
-SCAN_OPTIONS_tcam_part := --top tcam_part --chains 4 --clock pipe_clk $(SCAN_HOLD) --hold pipe_rst_n=1
+# Every scan flop of a level is on a chain, but the spare flops of B1.
+SCAN_UNCHAINED := --unchained 'spare_*'
+SCAN_OPTIONS_tcam_part := --top tcam_part --chains 4 --clock pipe_clk $(SCAN_HOLD) --hold pipe_rst_n=1 $(SCAN_UNCHAINED)
 SCAN_OPTIONS_tcam_top := --top tcam_top --chains 24 --clock pipe_clk --clock ring_clk $(SCAN_HOLD) \
-  --hold pipe_rst_n=1 --hold ring_rst_n=1
+  --hold pipe_rst_n=1 --hold ring_rst_n=1 $(SCAN_UNCHAINED)
 SCAN_OPTIONS_scan_case := --top scan_case --chains 2 --clock clock $(SCAN_HOLD)
 
 scan-shift: $(LEVELS:%=scan-shift-%)
@@ -62,6 +64,17 @@ scan-shift-bad: $(CHECKS_DIR)/scan_shift/scan_case/bench.sv $(SCAN_CELL_MODELS)
 	@grep -q '^chain 0: .*, 0 wrong$$' $(<D)/sim.log || { cat $(<D)/sim.log; echo "chain 0 should pass"; exit 1; }
 	@grep -q '^chain 1: .*, [1-9][0-9]* wrong$$' $(<D)/sim.log || { cat $(<D)/sim.log; echo "chain 1 should fail"; exit 1; }
 	@echo "the scan shift failed the broken chain, as it must"
+	@mkdir -p $(CHECKS_DIR)/scan_shift/unchained_case
+	@if $(PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --netlist $(FLOW_ROOT)/tests/cases/scan_unchained_bad.v \
+	  --top scan_unchained --chains 1 --clock clock --hold scan_en=1 --lef-dir $(KIT_DIR)/lef \
+	  --bench $(CHECKS_DIR)/scan_shift/unchained_case/bench.sv > $(CHECKS_DIR)/scan_shift/unchained_case/chains.log; then \
+	  cat $(CHECKS_DIR)/scan_shift/unchained_case/chains.log; echo "the chain trace passed a flop on no chain"; exit 1; fi
+	@grep -q '^FAIL scan chains: 1 scan flops of scan_unchained are on no chain, such as loose_reg$$' \
+	  $(CHECKS_DIR)/scan_shift/unchained_case/chains.log || { cat $(CHECKS_DIR)/scan_shift/unchained_case/chains.log; exit 1; }
+	@$(PYTHON) $(FLOW_ROOT)/scripts/scan_shift.py --netlist $(FLOW_ROOT)/tests/cases/scan_unchained_bad.v \
+	  --top scan_unchained --chains 1 --clock clock --hold scan_en=1 --lef-dir $(KIT_DIR)/lef --unchained 'loose_*' \
+	  --bench $(CHECKS_DIR)/scan_shift/unchained_case/bench.sv > /dev/null
+	@echo "the chain trace refused the flop on no chain, and took it once allowed, as it must"
 
 # flat timing
 # Each mode and corner is timed in a session of its own, as sign-off does.

@@ -96,4 +96,5 @@ $(eval $(call own_check_rules,b0,$(SIGNOFF_STATUS)/tcam_part.b0.status $(SIGNOFF
 $(eval $(call own_check_rules,c0,$(SIGNOFF_STATUS)/tcam_part.c0.status $(SIGNOFF_STATUS)/tcam_top.c0.status,\
   eqcheck-c0 eqcheck-c0-bad scan-shift flat-timing check-targets check-eco-layout c0-drop $$(C0_CHECKS)))
 $(eval $(call own_check_rules,b1,$(SIGNOFF_STATUS)/tcam_part.b1.status $(SIGNOFF_STATUS)/tcam_top.b1.status,\
-  eqcheck-b1 eqcheck-b1-bad scan-shift flat-timing check-targets check-eco-layout $$(B1_CHECKS)))
+  eqcheck-b1 eqcheck-b1-bad xprop-b1 xprop-b1-bad scan-shift scan-shift-bad flat-timing check-targets check-eco-layout \
+  $$(B1_CHECKS)))

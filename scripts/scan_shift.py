@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -407,6 +408,8 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--bench", required=True, help="testbench to write")
     parser.add_argument("--chain-list", help="flops of every chain, scan input first")
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="pattern of the level's own scan flops that may be on no chain")
     arguments = parser.parse_args()
 
     try:
@@ -441,6 +444,23 @@ def main():
                 print(f"FAIL scan chains: {flop} is on chains {owner[flop]} and {index}")
                 return 1
             owner[flop] = index
+
+    # every scan flop of the level's own module is on a chain, but those named
+    allowed = []
+    missing = []
+    for name, (master, _) in top.instances.items():
+        if master in modules or "SI" not in cell_pins.get(master, {}) or name in owner:
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.unchained):
+            allowed.append(name)
+        else:
+            missing.append(name)
+    if missing:
+        print(f"FAIL scan chains: {len(missing)} scan flops of {arguments.top} are on no chain, "
+              f"such as {sorted(missing)[0]}")
+        return 1
+    if allowed:
+        print(f"scan flops on no chain, as allowed: {len(allowed)}")
 
     for index, chain in enumerate(chains):
         polarity = "inverting" if chain["inverted"] else "not inverting"
