@@ -37,15 +37,17 @@ include flow/drop.mk
 include flow/handoff.mk
 
 # continuous integration
-# Function checks of both levels with coverage and mutants, the partition
-# through global placement with its equivalence and floorplan checks, the
-# early constraint checks of every level, and the bad cases of the project's
-# own checks.
+# Function checks of both levels with coverage and mutants, B1's bench and
+# the mutants of its logic, the partition through global placement with its
+# equivalence and floorplan checks, the early constraint checks of every
+# level, and the bad cases of the project's own checks.
 ci: ci-function ci-flow ci-early ci-bad
 
 ci-function:
 	$(SIGNOFF) run signoff/tcam_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcam_top.function
 	$(SIGNOFF) run signoff/tcam_part.toml --only lock,design --out $(BUILD)/ci/tcam_part.function
+	$(SIGNOFF) run signoff/tcam_top.b1.toml --only lock,design,bench --out $(BUILD)/ci/tcam_top.b1.function
+	$(MAKE) b1-mutants
 
 ci-flow: tcam_part-place equiv-tcam_part tcam_part-check tcam_part-check-bad
 
@@ -54,7 +56,7 @@ ci-early: tcam_part-place synth-tcam_top
 	$(SIGNOFF) run signoff/tcam_top.toml --early $(BUILD)/tcam_top/synth/tcam_top.v
 
 # Each check must fail its own bad case. These need no layout and take seconds.
-ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad check-b0-layout-bad survivor-proof-bad
+ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad xprop-b1-bad check-b0-layout-bad survivor-proof-bad
 
 # sign-off
 # flow/signoff.mk runs the sign-off command on both levels of A0, B0 and C0

@@ -30,7 +30,14 @@ its rounds were signed off, with sign-off's timing group on the trial round
 and the layout tool on B0's parasitics. It worked hold at FF after the SLVT
 swaps, the SLVT share, the instance count from A0, the routing room in the
 partition and in the top's header region, and the drop at 1.25 GHz. Its
-faults are DR-24 to DR-29.
+faults are DR-24 to DR-29. The plan of revision B1 (Interface and
+Specification, Revision B1) was read against the requirements with the RTL,
+the round scripts and the databases of trial rounds of both levels, which
+had already been run. It worked a target-6 write next to keys and other
+writes, all partitions disabled, each reset around the write's slot, scan
+and clock gating of the new flops, the equivalence plan, the spares' ties,
+and hold at FF. It found no fault in the RTL or the netlist edits, and the
+faults DR-30 to DR-38 in the documents and checks.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +342,82 @@ faults are DR-24 to DR-29.
      - Every round starts from sign-off's extraction of the database before
        it, run alone (``--only parasitics``) between rounds.
      - the make rules of the rounds; only round 1 ran for C0
+   * - DR-30
+     - A swap that also changes the boundaries is not atomic. The bank
+       commit and the enable write take two slots, which the sender spaces
+       by at least 128 cycles, and keys between them are encoded with the
+       new bank and merged with the old enables, so the old generation's
+       range rules miss them.
+     - medium
+     - Target 6 keeps the function that was asked for, so no commit joins
+       it. Interface, Revision B1 states the window, what keys in it see,
+       and that a generation that needs atomic swaps keeps the live
+       boundaries.
+     - none: a property of the interface, stated in it
+   * - DR-31
+     - The interface let a disabled partition be written by target 5, but a
+       table clear writes row ``v`` of every partition, so a clear sent in
+       step 2 of a swap zeroes rows and actions of the live generation.
+     - medium
+     - A disabled partition is written by targets 0, 1 and 2. The swap
+       sequence clears the new partitions' rows by match rows of zeros and
+       sends no table clear while a generation is live.
+     - ``clear`` (a clear writes every partition)
+   * - DR-32
+     - After a pipe reset in the middle of a swap every enable is 1, so
+       masks resent before the enable write let the half-built generation
+       match.
+     - low
+     - Interface, Revision B1 gives the order: the live generation's
+       target-6 write first, then the masks.
+     - ``enable`` (reset cases: all enables are 1 after a pipe reset)
+   * - DR-33
+     - The specification named the new logic's mutants as faults of the
+       sign-off configuration, but the top's B1 configuration listed none.
+     - medium
+     - Each mutant patch of the new logic is a ``[[fault]]`` of the top's
+       B1 configuration that the bench must catch.
+     - sign-off's ``faults`` check of ``tcam_top.b1``
+   * - DR-34
+     - The four-state test did not cover B1. With the enables' reset taken
+       out it still passed, since no mask is written and no hit reaches
+       the enables.
+     - low
+     - The four-state test runs on B1's RTL too and checks that the enables
+       are known after reset.
+     - ``xprop-b1``, and ``xprop-b1-bad`` with the reset taken out
+   * - DR-35
+     - No check held the new flops on a chain: the scan shift traces back
+       from the scan outputs, so a chain without the new segment still
+       passes. The spare flops, on no chain, were not exempted in the scan
+       rules.
+     - low
+     - The chain trace fails any scan flop of a level that is on no chain,
+       but those named ``spare_*``, and Specification, Scan exempts them.
+     - ``scan-shift`` of each revision, and its bad case of a loose flop
+   * - DR-36
+     - The plan gave the mask's cost as 35 ps and called the enable's path
+       and the new scan links local, and said the round holds the clock
+       nets, but the worst hit path lost 58.8 ps, the enable register
+       stands about 60 um from the masks, three of the eleven links cross
+       clock leaves, and three leaf nets were routed again.
+     - low
+     - Specification, Revision B1 gives the measured figures and names the
+       leaf nets that change. Slack stays positive.
+     - sign-off's timing of ``tcam_top.b1`` in both modes at SS and FF
+   * - DR-37
+     - The interface used the stage names K2 and M0, which it does not
+       define, and gave a write's discard window as "shortly after".
+     - low
+     - The enables' timing is given in edges of the write's slot, and the
+       discard window as in Resets.
+     - ``enable`` (reset between the slot and edge 8, and after it)
+   * - DR-38
+     - The spare text read as if the ``AO22x1`` and the inverter were wired
+       as a mux, and as if a tie's via were cut at every pin, but every
+       spare input is on the tie and the scan flop's ``D``, ``SE`` and ``SI``
+       are reached on M2.
+     - low
+     - Specification, Revision B1 says that a later change forms the mux,
+       and gives the pin layers.
+     - none: the spares are unused in B1

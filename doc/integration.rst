@@ -20,28 +20,29 @@ Views
      - Sets
    * - GDS
      - full layout, the four partitions and all memories merged
-     - A0, B0, C0
+     - A0, B0, C0, B1
    * - LEF
      - abstract: outline, signal pins, supply pins on M9, obstructions
-     - A0, B0, C0 (same outline and pins)
+     - A0, B0, C0, B1 (same outline and pins)
    * - Liberty
      - timing view of the block
-     - A0, B0, C0, each at SS, TT and FF
+     - A0, B0, C0, B1, each at SS, TT and FF
    * - netlist
      - final Verilog netlist, scan chains included
-     - A0, B0, C0
+     - A0, B0, C0, B1
    * - SPEF
      - extracted parasitics
-     - A0, B0, C0, each at SS, TT and FF
+     - A0, B0, C0, B1, each at SS, TT and FF
    * - SDC
      - constraints of the block
      - ``func`` and ``shift`` modes
    * - partition abstract
      - LEF, Liberty per corner, netlist and SPEF of ``tcam_part``
-     - A0, B0, C0, for a flat timing run
+     - A0, B0, C0, B1, for a flat timing run
 
 ``make handoff`` writes every view of each revision and both levels into
-``build/handoff/a0``, ``build/handoff/b0`` and ``build/handoff/c0``, from the
+``build/handoff/a0``, ``build/handoff/b0``, ``build/handoff/c0`` and
+``build/handoff/b1``, from the
 finished databases of the layout flow and of the ECO rounds. Each Liberty
 view is written in a session with one corner loaded and from constraints
 without the input driving cells, so no driver delay is counted twice. The SDC of each mode is
@@ -461,3 +462,48 @@ at the top, and two buffers of the partition's memory write path
        (Specification, Speed grade C0)
    * - scan chains, test mode and resets
      - as at A0 and B0
+
+Revision B1
+-----------
+
+B1 is B0 with the partition enable (Interface, Revision B1) and spare cells
+at both levels. It runs the pipe clock at 833.3 ps, as B0, and keeps B0's
+outline, pins, memories, clock tree buffers, scan chains but one, and supply
+grid. ``make handoff`` writes its views into ``build/handoff/b1``, and its pin
+order is A0's.
+
+The enable is written by ring target 6, whose address bits 3:0 enable
+partitions 3 to 0. It takes one empty key slot like any write and changes
+the merge at edge 8 of that slot, so the key just before the slot is merged
+with the old enables and the key just after it with the new ones. A rule
+generation is swapped by building it in disabled partitions and sending one
+target-6 write (Interface, Revision B1, Swapping a rule generation). Target
+5 writes every partition, so a swap clears the new partitions' rows by match
+rows of zeros, and a swap that changes the boundaries is not atomic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B1 against B0
+   * - function
+     - target 6 is a write of the four partition enables, set by ``pipe_rst_n``; a block never sent target 6 behaves as A0
+   * - clock latency
+     - the same tree; three leaf nets of the pipe tree gain the ten new registers and are routed again
+   * - scan chains
+     - chain 3 of the top holds ten more flops (623), ahead of ``u_merge.slot_valid_q[4]``, still inverting; the spare flops are on no chain
+   * - port budgets and hold at the inputs
+     - as B0
+   * - spare cells
+     - 330 in 33 clusters in the partition (each of the four copies) and 280 in 28 clusters in the top's spine, every input tied low and every output open (Specification, Revision B1)
+   * - power
+     - POWER_B1
+   * - supply feed points and drop
+     - the same grid and feed points; DROP_B1
+
+A metal-only change reaches a spare by cutting its tie's wiring at the pins
+that it uses, on M1 for most cells and on M2 for the scan flop's ``D``, ``SE``
+and ``SI``, and routing the new nets to them. The spares and their tie nets
+are held against repair in the databases, and the change takes that hold off
+the cells that it uses. A spare flop used by a change needs a clock leaf
+routed to its clock pin, and, to be tested, a place in a chain.

@@ -529,7 +529,9 @@ A key is looked up in every partition, enabled or not, and the result takes
 the hit of an enabled partition only. The result is the matching rule with the
 lowest global index among the enabled partitions. With no match in an enabled
 partition, ``res_hit``, ``res_index`` and ``res_action`` are 0. A disabled
-partition's tables are written as usual, by targets 0, 1, 2 and 5.
+partition's match rows, masks and actions are written as usual, by targets
+0, 1 and 2. A table clear (target 5) writes row ``v`` of every partition,
+enabled or not.
 
 A target-6 write is a write like any other. It is queued, takes one empty key
 slot in message order, and may take the slot after another write. The enables
@@ -557,12 +559,13 @@ Resets
 ~~~~~~
 
 ``pipe_rst_n`` sets all four enables. ``ring_rst_n`` leaves them as they are.
-A target-6 write that has taken its slot when ``pipe_rst_n`` takes effect is
-dropped, and every enable is 1 when the pipe domain leaves reset. The enables
-are written at the M0 edge of the write's slot (edge 8, counted as for a key),
-six edges after K2, and a pipe reset that takes effect at any edge up to that
-one drops the write. A write that completes while
-the pipe domain is in reset, or shortly after, may be discarded, as any write.
+Counting the rising edge of ``pipe_clk`` that samples the write's empty slot
+as edge 0, as for a key, the enables take the new value at edge 8. A pipe
+reset in effect at any of edges 1 to 8 drops the write, and one in effect
+later sets the enables again, so every enable is 1 when the pipe domain
+leaves reset. A target-6 write that completes while the pipe domain is in
+reset, or within 3 ``ring_clk`` and 4 ``pipe_clk`` cycles after ``pipe_rst_n``
+rises, may be discarded (Resets).
 
 With ``test_mode`` high the enables are scan registers of the top's pipe
 chains, and after ``test_mode`` falls they are undefined until a pipe reset or
@@ -584,7 +587,21 @@ in the others:
 
 Action rows hold the actions of one local rule in all four partitions, so an
 action row written in step 2 carries the live generation's actions unchanged
-in the words of the enabled partitions. The boundaries are shared by both
-generations. A swap that also needs new boundaries sends its bank commit as a
-write of its own, and keys between the commit's slot and the enable write's
-slot are encoded with the new boundaries and merged with the old enables.
+in the words of the enabled partitions. A table clear writes every partition,
+so it is not sent while a generation is live. Rows of the new partitions are
+cleared by match rows (target 0) of zeros instead.
+
+A pipe reset sets every enable and clears every mask. Software that resends
+the masks after a reset in the middle of a swap sends the target-6 write of
+the live generation first, and then the masks, so that no key meets a
+half-built generation.
+
+The boundaries are shared by both generations, and a bank commit takes a
+slot of its own, so a swap that also changes the boundaries is not atomic.
+Keys between the commit's slot and the enable write's slot are encoded with
+the new boundaries and merged with the old enables. A range rule of the old
+generation, written for the old bank's codes, misses them, and a rule that
+the old generation wrote for the new bank's codes can match. The sender
+spaces writes by at least 128 pipe cycles, so this window holds at least one
+slot and normally over a hundred keys. A generation that needs atomic
+swaps keeps the boundaries of the live one.

@@ -777,6 +777,8 @@ after global placement. Chains never mix clock domains, and none ends on a
 synchroniser's first stage. The chain numbering at the ports is given in
 Interface, Scan. Each partition has four chains, which the top passes from its
 own scan ports. A scan shift simulation passes a pattern through every chain.
+The spare flops of revision B1 are on no chain, since their inputs are tied
+until a later change uses them (Revision B1).
 
 Floorplan
 ---------
@@ -1391,3 +1393,229 @@ A class that three well-founded rounds miss stays in ``signoff/pending`` with
 its best figure and cause, and its round report names the paths, their limit
 and the A0 layout change that would give the margin. A0 is released, so that
 change is not made for C0.
+
+Revision B1
+-----------
+
+B1 is B0 with the partition enable of Interface, Revision B1, at B0's period
+of 833.3 ps. It is made by one ECO round a level on B0's final routed
+databases, and adds spare cells to both levels, so that a later change can
+be made in metal only. A0, B0 and C0 stay as released.
+
+The RTL carries B1 behind the define ``TCAM_B1``. Without it, the sources
+give A0's function, and the top's synthesis is byte-equal to A0's netlist of
+release 1.1. The partition's sources do not change.
+
+Logic
+~~~~~
+
+The enable write travels as any write: its message is queued on both sides
+of the crossing, takes an empty key slot, and reaches K1 in the slot
+registers of the key encoder. The write assembly refuses target 7 alone, so
+target 6 is now passed on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Module
+     - Bits
+     - Reset
+     - Function
+   * - K2
+     - ``enable_write_q``
+     - ``tcam_key_fanout``
+     - 1
+     - 0
+     - slot valid and target 6, decoded from the K1 slot registers
+   * - edges 3 to 7
+     - ``slot_enable_q``
+     - ``tcam_merge``
+     - 5
+     - 0
+     - the flag carried to M0 beside the slot's own delay (``slot_valid_q``)
+   * - M0
+     - ``part_enable_q``
+     - ``tcam_merge``
+     - 4
+     - 1111
+     - loaded with address bits 3:0 from the slot's address delay when the flag reaches M0
+
+The hit of partition ``p`` is ANDed with bit ``p`` of ``part_enable_q`` ahead
+of every gate of the merge, so the merge, the action address and the result
+are as in A0 for the masked hits. The address bits already travel to M0 in
+``slot_addr_q``, which delays the action address of every slot. The enable
+register is loaded at the M0 edge of the slot, which is the edge that merges
+the hits of the keys on either side of it, so no key sees a mix.
+
+The ten registers have no clock gate. Four bits loaded once per swap do not
+pay for an integrated clock gate, and a new gate would add a branch to B0's
+clock tree. The enable register holds its value through a mux instead. All
+ten are scan flops of the top's pipe domain (``SDFHx1``, LVT as every flop of
+the top) and join the pipe chain of ``u_merge.slot_valid_q[4]``, just ahead
+of it, in pipeline order. Their clock pins join the clock leaves of the
+registers beside them (``u_key_fanout.action_valid_q`` for K2, and
+``u_merge.slot_valid_q`` of the same stage for the rest), and no clock buffer
+is added, moved or resized.
+
+The change is 35 cells: 10 flops, and 25 gates (the target decode, the flag
+delay, the enable mux and set, the four hit masks and the target-7 term of
+the write assembly).
+
+Timing
+~~~~~~
+
+The hits leave the partitions' P4 registers and cross the spine to the merge
+at the centre. In B0 the worst of these ends had +117.9 ps of setup slack at
+SS, in the layout tool on sign-off's B0 parasitics. After the B1 round it is
++59.1 ps on the round's own extraction (``u_part2/res_hit`` to
+``u_merge.ram_enable_q[5]``), so the mask and its wiring cost 58.8 ps there,
+not the 35 ps of the gate alone. The mask gates stand next to the merge's
+first gates, near the vertical arm (x about 363 um), and the enable register
+stands with the merge's slot registers about 60 um east of them, so the
+enable reaches the masks over that distance on a path that changes only at
+a swap. The decode reads the K1 slot registers as the K2 action slot
+register already does, with one more gate. The worst setup slack of the top
+after the round is +11.8 ps at the ``hdr_in`` ports, as in B0, and no end
+has less than 10 ps of hold at FF in functional mode with ``scan_en`` free,
+which includes the new scan links.
+
+The new registers join three clock leaves of the pipe tree (those of
+``u_key_fanout.action_valid_q`` and of ``u_merge.slot_valid_q``), so those
+leaf nets gain sinks and are routed again, as are the reset and scan enable
+nets that gain loads. Leaf 115 also clocks the pipe reset synchroniser. No
+clock buffer is added, moved or resized, and sign-off times the changed
+leaves. Three of the eleven scan links of the new segment cross from one
+leaf to another.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds one cell of each kind below, with every input on one
+``TIELOx1`` of its own cluster and every output open. The 7.5-track library
+has no two-input mux, so a later change forms one from the ``AO22x1`` and the
+cluster's inverter. Spares are named ``spare_<cluster>_<kind>``, join no scan
+chain, and are held against repair. A tie drives 22 inputs, and neither the
+kit's Liberty nor the SDC sets a fanout or capacitance limit on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - scan flop
+     - ``SDFHx1`` in the flavour of the level's flops
+   * - logic
+     - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``INVx2``, ``BUFx2``, ``XOR2x1``, ``AO22x1`` (RVT)
+   * - tie
+     - ``TIELOx1`` (RVT)
+
+In the partition the clusters stand on a grid from (59.23, 17.0) um with a
+pitch of 38.088 by 34.0 um. The x pitch is a third of the period of the macro
+column pairs (114.264 um), so the points fall in the three logic channels and
+in the open logic below the fifth and sixth columns. Points on macros and
+their blockages are dropped, which leaves 33 of 72. In the top they stand
+about 50 um apart on the middle lines of both arms of the spine, clear of the
+header regions and the action memories, with two beside the merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells, ties included
+     - Share of placed cells
+     - Farthest placed cell from a cluster
+   * - ``tcam_part``
+     - 33
+     - 330
+     - 1.15%
+     - 28.7 um
+   * - ``tcam_top``
+     - 28
+     - 280
+     - 1.09%
+     - 38.9 um
+
+A later change reaches a spare in metal. The tie's wiring to each input that
+it uses is cut where it reaches the pin, which is on M1 for most cells and on
+M2 for the scan flop's ``D``, ``SE`` and ``SI``, and the new nets are routed to
+the pins. The spare flop's clock pin is tied like the rest, so a change that
+uses it routes a clock leaf to it.
+
+Rounds
+~~~~~~
+
+Each round reads B0's final database of its level and the parasitics that
+sign-off extracted from it, holds every start cell (registers, clock gates,
+clock nets, memories and partitions), and ends with an incremental global
+route that must have no overflow, a detailed route, fill and the global
+supply connections. The partition's round only adds the spares. It comes
+first, and its views are written one corner a session, as A0's.
+
+The top's round is a script of cell and net edits on the database, written
+from the difference between A0's netlist and the synthesis of B1's RTL. That
+synthesis adds the ten registers and changes only the cones of the merge's
+M0 registers and the write assembly's done term. The script finds each net
+that it needs by the register or gate that drives it (the K1 slot
+registers, the merge's slot delays, the partitions' hit pins, and the pipe
+reset tree from its synchroniser), adds the cells beside the logic that they
+serve, rewires the hit loads and the scan chain, legalises the new cells and
+the spares with every start cell locked, and takes up the wires of every net
+whose pins changed. Timing repair then runs under B0's rules, where an end
+needs it: sizing and buffers in RVT and LVT, and SLVT only by counted swaps.
+Each round writes the database, DEF, netlist, GDS and its own extraction,
+and lists its changes by kind.
+
+Sign-off
+~~~~~~~~
+
+Each level has a configuration of its own, which includes the level's locked
+limits and times both modes with the pipe clock at 833.3 ps, and runs the
+power workload at 833.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``[frozen]`` start
+     - Kept
+     - Goals
+   * - ``tcam_part``
+     - A0's final DEF
+     - logic, ports, pins, pin order, outline, clock tree and placement, except ``spare*``
+     - ``period_ns`` at most 0.8333, ``eco_changed_pct`` from A0 at most 6.0
+   * - ``tcam_top``
+     - B0's final DEF
+     - ports, pins, pin order, outline and placement (no cell is removed)
+     - ``period_ns`` at most 0.8333, changed cells from B0 at most 2.0% (the edits, the spares and repair)
+
+In the top, ``files.synth`` is the synthesis of B1's RTL, and the design file
+names the same sources with ``TCAM_B1`` defined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Check
+   * - function of target 6, enables, resets, target 7
+     - the testbench's ``enable`` run on B1's RTL, with mutants of the new logic as faults of the sign-off configuration
+   * - every other behaviour unchanged
+     - every earlier testbench run, on A0's RTL and on B1's
+   * - A0's netlist unchanged
+     - the hash of A0's top synthesis against release 1.1's
+   * - top netlist equal to B1's RTL
+     - sign-off's equivalence and RTL checks, and the equivalence checker against the synthesis of B1's RTL, register by register, with a bad case refused
+   * - partition equal to A0
+     - the equivalence checker against A0's netlist, register by register
+   * - scan of the new registers
+     - the scan shift through every chain of both levels
+   * - timing at 833.3 ps
+     - sign-off's timing at SS and FF in both modes, and flat timing
+   * - layout frozen where it must be
+     - sign-off's frozen check, and the comparison of each B1 DEF with A0's die, rows, fixed cells, blockages and supply wiring
+   * - SLVT share
+     - the project's target check
+   * - spares' ties and open outputs
+     - sign-off's structure and electrical checks
