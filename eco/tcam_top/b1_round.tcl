@@ -120,6 +120,12 @@ proc new_cell {name master near connections} {
   return $inst
 }
 
+# A gate is named after the net that it drives, with _cell added, since a
+# netlist can't give a cell and a net one name.
+proc new_gate {name master near connections} {
+  return [new_cell ${name}_cell $master $near $connections]
+}
+
 # Each new register takes the clock leaf and scan enable of the register
 # named by near. Its scan input is wired by the chain step below.
 # The start's clock nets are held against repair, so the hold is lifted for
@@ -155,10 +161,10 @@ puts "b1: reset nets [$reset_low_k2 getName] (K2, low in reset), [$reset_high_m0
 # K2 decode of target 6
 set near_k2 {u_key_fanout.action_valid_q$_SDFF_PP0_}
 set decode_high [new_net b1_target6_high]
-new_cell b1_target6_high NOR3x1_ASAP7_75t_R $near_k2 [list A $slot_valid_n B [lindex $target_n 2] \
+new_gate b1_target6_high NOR3x1_ASAP7_75t_R $near_k2 [list A $slot_valid_n B [lindex $target_n 2] \
   C [lindex $target_n 1] Y $decode_high]
 set enable_write_d [new_net b1_enable_write_d]
-new_cell b1_enable_write_d AND3x1_ASAP7_75t_R $near_k2 [list A $decode_high B [lindex $target_n 0] \
+new_gate b1_enable_write_d AND3x1_ASAP7_75t_R $near_k2 [list A $decode_high B [lindex $target_n 0] \
   C $reset_low_k2 Y $enable_write_d]
 set enable_write_n [new_net b1_enable_write_n]
 set registers [list [new_register {u_key_fanout.enable_write_q$_SDFF_PP0_} $near_k2 $enable_write_d $enable_write_n]]
@@ -169,7 +175,7 @@ set slot_enable_n {}
 foreach stage {0 1 2 3 4} {
   set near "u_merge.slot_valid_q\[$stage\]\$_SDFF_PP0_"
   set d_net [new_net b1_slot_enable_d$stage]
-  new_cell b1_slot_enable_d$stage NOR2x1_ASAP7_75t_R $near [list A $previous_n B $reset_high_m0 Y $d_net]
+  new_gate b1_slot_enable_d$stage NOR2x1_ASAP7_75t_R $near [list A $previous_n B $reset_high_m0 Y $d_net]
   set qn_net [new_net b1_slot_enable_n$stage]
   lappend registers [new_register "u_merge.slot_enable_q\[$stage\]\$_SDFF_PP0_" $near $d_net $qn_net]
   lappend slot_enable_n $qn_net
@@ -183,15 +189,15 @@ foreach stage {0 1 2 3 4} {
 set near_m0 {u_merge.slot_valid_q[4]$_SDFF_PP0_}
 set load_n [lindex $slot_enable_n 4]
 set load [new_net b1_enable_load]
-new_cell b1_enable_load INVx1_ASAP7_75t_R $near_m0 [list A $load_n Y $load]
+new_gate b1_enable_load INVx1_ASAP7_75t_R $near_m0 [list A $load_n Y $load]
 set enable_n {}
 foreach part {0 1 2 3} {
   set hold_n [new_net b1_part_enable_n$part]
   set next [new_net b1_part_enable_next$part]
-  new_cell b1_part_enable_next$part AOI22x1_ASAP7_75t_R $near_m0 [list A1 $load A2 [lindex $addr_n $part] \
+  new_gate b1_part_enable_next$part AOI22x1_ASAP7_75t_R $near_m0 [list A1 $load A2 [lindex $addr_n $part] \
     B1 $load_n B2 $hold_n Y $next]
   set d_net [new_net b1_part_enable_d$part]
-  new_cell b1_part_enable_d$part OR2x2_ASAP7_75t_R $near_m0 [list A $next B $reset_high_m0 Y $d_net]
+  new_gate b1_part_enable_d$part OR2x2_ASAP7_75t_R $near_m0 [list A $next B $reset_high_m0 Y $d_net]
   lappend registers [new_register "u_merge.part_enable_q\[$part\]\$_SDFFE_PP1P_" $near_m0 $d_net $hold_n]
   lappend enable_n $hold_n
 }
@@ -204,13 +210,13 @@ foreach part {0 1 2 3} {
   set loads [lmap iterm [$hit getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set near [[[lindex $loads 0] getInst] getName]
   set enable [new_net b1_part_enable$part]
-  new_cell b1_part_enable$part INVx1_ASAP7_75t_R $near [list A [lindex $enable_n $part] Y $enable]
+  new_gate b1_part_enable$part INVx1_ASAP7_75t_R $near [list A [lindex $enable_n $part] Y $enable]
   set masked [new_net b1_masked_hit$part]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $masked
   }
-  new_cell b1_masked_hit$part AND2x2_ASAP7_75t_R $near [list A $hit B $enable Y $masked]
+  new_gate b1_masked_hit$part AND2x2_ASAP7_75t_R $near [list A $hit B $enable Y $masked]
   puts "b1: partition $part hit masked ahead of [llength $loads] loads"
 }
 
@@ -260,7 +266,7 @@ if {[llength $done_gates] != 1} {
 }
 set done_gate [lindex $done_gates 0]
 set bits20 [new_net b1_target_bits20]
-new_cell b1_target_bits20 AND2x2_ASAP7_75t_R [$done_gate getName] [list A $bit2 B $bit0 Y $bits20]
+new_gate b1_target_bits20 AND2x2_ASAP7_75t_R [$done_gate getName] [list A $bit2 B $bit0 Y $bits20]
 [$done_gate findITerm B2] disconnect
 [$done_gate findITerm B2] connect $bits20
 
