@@ -381,7 +381,7 @@ eqcheck-b1-bad: $(B1_TOP_EQ)/pass
 	@mkdir -p $(BUILD)/b1/tcam_top/eqcheck_bad/in
 	@cp $(B1_TOP_EQ)/run/job.yaml $(BUILD)/b1/tcam_top/eqcheck_bad/
 	@cp $(B1_TOP_EQ)/run/in/ref.v $(B1_TOP_EQ)/run/in/ref.v.boxes $(BUILD)/b1/tcam_top/eqcheck_bad/in/
-	@perl -pe 's/^(\s*)AND2x2_ASAP7_75t_R(\s+b1_masked_hit2\b)/$${1}OR2x2_ASAP7_75t_R$$2/' \
+	@perl -pe 's/^(\s*)AND2x2_ASAP7_75t_R(\s+b1_masked_hit2_cell\b)/$${1}OR2x2_ASAP7_75t_R$$2/' \
 	  $(B1_TOP_EQ)/run/in/net.v > $(BUILD)/b1/tcam_top/eqcheck_bad/in/net.v
 	@! cmp -s $(B1_TOP_EQ)/run/in/net.v $(BUILD)/b1/tcam_top/eqcheck_bad/in/net.v \
 	  || { echo "no masked hit gate to change"; exit 1; }
