@@ -7,8 +7,16 @@ lock=$1
 owner=$2
 exec 9>>"$lock"
 if ! flock -n 9; then
-  cat "$lock.pid" 2>/dev/null || echo unknown
-  exit 0
+  holder=$(cat "$lock.pid" 2>/dev/null)
+  if [ -n "$holder" ] && kill -0 "$holder" 2>/dev/null; then
+    echo "$holder"
+    exit 0
+  fi
+  # The make before has ended, and its child lets go within a second.
+  if ! flock -w 5 9; then
+    echo "${holder:-unknown}"
+    exit 0
+  fi
 fi
 echo "$owner" > "$lock.pid"
 (
