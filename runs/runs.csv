@@ -70,3 +70,7 @@ c0-round-1,tcam_top,eco,5.9,0,10.4,0,0,,25580,"901 swaps to SLVT on hdr_in and k
 top-c0-signoff-2,tcam_top,signoff,5.9,0,10.4,0,0,3459.8,25580,"release-2: release run of tcam_top.c0 (--release) on the clean build, after its record was committed: SIGNOFF PASS, record 20 of 20, frozen 6 of 6, levels 1 of 1, goals 8 of 8; all six configurations of release 1.1 released"
 c0-step2-trial,tcam_top,eco,2.4,0,10.6,0,0,,25580,"step 2 of the top C0 round alone (ECO_SETUP_TARGET=-100) on release-2's build, scratch folder: first try stopped on ::round unset in the route hook (fixed); second: layout tool setup +2.4 ps, 0 router violations, 1834 changed from A0 (7.17%), stopped by the budget check; not signed off"
 c0-step2-trial-part,tcam_part,eco,26.6,0,20.0,0,0,,28611,"step 2 of the partition C0 round alone (ECO_SETUP_TARGET=-100) on release-2's build, scratch folder: 3 cells resized, routed with 0 router violations, layout tool setup +26.6 ps, hold +20.0 ps, 7 changed from A0 (0.02%); not signed off"
+b1-round-1,tcam_part,eco,21.0,0,20.0,0,0,,28941,"B1 round on B0's partition: 330 spare cells (33 clusters) in free sites, no start cell moved, router 125 -> 0 violations, no repair needed; layout tool's own extraction; equal to A0 register by register"
+b1-round-1,tcam_top,eco,11.8,0,10.6,0,0,,25895,"B1 round on B0's top: partition enable by netlist edits (35 cells, 10 scan flops into chain 3) and 280 spare cells (28 clusters); router 29 -> 0; layout tool's own extraction (ports read low); equal to B1's synthesis register by register"
+part-b1-signoff-1,tcam_part,signoff,32.2,0,14.8,0,0,3629.9,28941,"first whole run of tcam_part.b1 at 833.3 ps (--record) on release-2's build with the B1 rounds: SIGNOFF PASS, frozen 8 of 8 (spares excepted), goals 4 of 4, eco_changed_pct 1.17, IR 0.68%"
+top-b1-signoff-1,tcam_top,signoff,15.9,0,10.4,0,0,3500.9,25895,"first whole run of tcam_top.b1 at 833.3 ps (--record) after the gate naming fix: SIGNOFF PASS, frozen 5 of 5, levels 1 of 1, goals 8 of 8, faults 11 of 11, changed from B0 1.23%, IR 1.39%"
