@@ -103,9 +103,9 @@ if {[catch {
     close $output
     report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
     report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
-    report_parasitic_annotation -report_unannotated >> $report
-    with_output_to_variable annotation { report_parasitic_annotation }
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     set output [open $report a]
+    puts $output $annotation
 
     # checks
     set open 0
@@ -117,11 +117,29 @@ if {[catch {
         }
     }
     result [expr {$open == 0}] "links: $open pins of the partitions without a net"
-    set unannotated [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : "unknown"}]
-    result [expr {$unannotated eq "0"}] "parasitics: $unannotated drivers without parasitics"
-    set registers [llength [all_registers -edge_triggered]]
+    # Spare cells have their outputs open and their inputs, the flop's clock
+    # too, tied until a change uses them, so they are counted apart.
+    if {![regexp {Found (\d+) unannotated drivers\.\n((?:\s+\S+\n)*)} $annotation -> count listed]} {
+        error "no count of unannotated drivers in the annotation report"
+    }
+    set drivers [regexp -all -inline {\S+} $listed]
+    if {[llength $drivers] != $count} {
+        error "the annotation report counts $count unannotated drivers and lists [llength $drivers]"
+    }
+    set spare_outputs [llength [lsearch -all -regexp $drivers {(^|/)spare_\d+_[a-z0-9]+/}]]
+    set unannotated [expr {$count - $spare_outputs}]
+    result [expr {$unannotated == 0}] "parasitics: $unannotated drivers without parasitics, and $spare_outputs open spare outputs"
+    set spare_flops 0
+    set registers 0
+    foreach register [all_registers -edge_triggered] {
+        if {[regexp {(^|/)spare_\d+_sdff$} [get_full_name $register]]} {
+            incr spare_flops
+        } else {
+            incr registers
+        }
+    }
     set clocked [llength [all_registers -edge_triggered -clock [all_clocks]]]
-    result [expr {$clocked == $registers}] "clocks: $clocked of $registers registers clocked"
+    result [expr {$clocked == $registers}] "clocks: $clocked of $registers registers clocked, and $spare_flops spare flops with a tied clock"
     foreach {check side} {setup max hold min} {
         set slack [worst_slack -$side]
         if {$slack eq "" || abs($slack) >= 1e29} {
