@@ -60,6 +60,26 @@ leak and the new registers switch only at an enable write.
 The top's mutant check drew survivors 11 and 18 again, which were already
 analysed for A0 and change nothing at the ports (Run records,
 top-signoff-6). The drc check ran on a sample of the die's windows (992 of
-4,958 at the top). The project's own checks of B1 (flat timing, scan shift,
-targets, layout comparison) did not run in these runs. They are listed
-with the clean run.
+4,958 at the top). The project's own checks of B1 ran afterwards on the same build and on
+these runs' netlists and parasitics (b1-own-1). Flat timing failed first in
+every mode and corner, on the spare cells alone::
+
+    FAIL parasitics: 1440 drivers without parasitics
+    FAIL clocks: 16185 of 16345 registers clocked
+    PASS setup: worst slack 31.6 ps, 0 endpoints below zero
+    PASS hold: worst slack 31.9 ps, 0 endpoints below zero
+
+The 1,440 drivers are the open outputs of the spares (9 a cluster, 28
+clusters at the top and 33 in each partition), and the 160 registers are
+the spare flops, whose clocks are tied. The script now counts both apart
+and still fails any other, and its bad case still fails::
+
+    PASS parasitics: 0 drivers without parasitics, and 1440 open spare outputs
+    PASS clocks: 16185 of 16185 registers clocked, and 160 spare flops with a tied clock
+
+Flat setup is +31.6 ps at SS and hold +10.4 ps at FF, in the functional
+mode. The scan shift passed through every chain of both levels (chain 3 of
+the top holds 623 flops), with no scan flop off a chain but the 28 and 33
+spares. The target script gave SLVT shares of 6.5% and 13.8%, and the
+layout comparison found B1's die, rows, fixed cells, blockages and supply
+wiring as in A0 at both levels.
