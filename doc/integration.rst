@@ -497,9 +497,9 @@ rows of zeros, and a swap that changes the boundaries is not atomic.
    * - spare cells
      - 330 in 33 clusters in the partition (each of the four copies) and 280 in 28 clusters in the top's spine, every input tied low and every output open (Specification, Revision B1)
    * - power
-     - POWER_B1
+     - 785.2 mW at TT for the top with four partitions and 180.9 mW for one partition, in the workload run at 833.3 ps, as B0; the spares only leak, and the new registers switch only at an enable write (memory power at the specification's figures, so estimates)
    * - supply feed points and drop
-     - the same grid and feed points; DROP_B1
+     - the same grid and feed points; 0.68% in the partition and 1.39% at the top in sign-off, as B0 (estimates)
 
 A metal-only change reaches a spare by cutting its tie's wiring at the pins
 that it uses, on M1 for most cells and on M2 for the scan flop's ``D``, ``SE``
