@@ -495,7 +495,7 @@ rows of zeros, and a swap that changes the boundaries is not atomic.
    * - port budgets and hold at the inputs
      - as B0
    * - spare cells
-     - 330 in 33 clusters in the partition (each of the four copies) and 280 in 28 clusters in the top's spine, every input tied low and every output open (Specification, Revision B1)
+     - 330 in 33 clusters in the partition (each of the four copies) and 280 in 28 clusters in the top's spine. A cluster holds one ``SDFHx1``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``INVx2``, ``BUFx2``, ``XOR2x1`` and ``AO22x1`` and a ``TIELOx1`` that ties every input low, and every output is open. The grid and the farthest cell from a cluster are in Specification, Revision B1
    * - power
      - 785.2 mW at TT for the top with four partitions and 180.9 mW for one partition, in the workload run at 833.3 ps, as B0; the spares only leak, and the new registers switch only at an enable write (memory power at the specification's figures, so estimates)
    * - supply feed points and drop
