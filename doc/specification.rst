@@ -1484,10 +1484,13 @@ which includes the new scan links.
 The new registers join three clock leaves of the pipe tree (those of
 ``u_key_fanout.action_valid_q`` and of ``u_merge.slot_valid_q``), so those
 leaf nets gain sinks and are routed again, as are the reset and scan enable
-nets that gain loads. Leaf 115 also clocks the pipe reset synchroniser. No
-clock buffer is added, moved or resized, and sign-off times the changed
-leaves. Three of the eleven scan links of the new segment cross from one
-leaf to another.
+nets that gain loads. Leaf 115 also clocks the pipe reset synchroniser.
+Sign-off times the changed leaves. Three of the eleven scan links of the new
+segment cross from one leaf to another.
+
+In sign-off (top-b1-signoff-1) the top's worst ends are B0's own, +15.9 ps
+of setup at SS and +10.4 ps of hold at FF, and flat timing gives +31.6 ps
+and +10.4 ps.
 
 Spare cells
 ~~~~~~~~~~~
