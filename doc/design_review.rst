@@ -32,8 +32,8 @@ swaps, the SLVT share, the instance count from A0, the routing room in the
 partition and in the top's header region, and the drop at 1.25 GHz. Its
 faults are DR-24 to DR-29. The plan of revision B1 (Interface and
 Specification, Revision B1) was read against the requirements with the RTL,
-the round scripts and the databases of trial rounds of both levels, which
-had already been run. It worked a target-6 write next to keys and other
+the round scripts and the databases of the rounds of both levels, which had
+already been run, while the partition's first B1 sign-off run was made. It worked a target-6 write next to keys and other
 writes, all partitions disabled, each reset around the write's slot, scan
 and clock gating of the new flops, the equivalence plan, the spares' ties,
 and hold at FF. It found no fault in the RTL or the netlist edits, and the
