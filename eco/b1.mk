@@ -67,4 +67,5 @@ $(B1_BUILD)/tcam_top/final/tcam_top.odb: $(B1_BUILD)/tcam_top/stamp/inputs.sha25
 	  $(PNR) eco/tcam_top/b1_round.tcl > $(B1_BUILD)/tcam_top/logs/round.log 2>&1 \
 	  || { tail -n 30 $(B1_BUILD)/tcam_top/logs/round.log; exit 1; }
 
-b1-tcam_top: $(B1_BUILD)/tcam_top/final/tcam_top.odb
+# The top's sign-off and equivalence read the synthesis of B1's RTL too.
+b1-tcam_top: $(B1_BUILD)/tcam_top/final/tcam_top.odb $(BUILD)/b1/tcam_top/synth/tcam_top.v
