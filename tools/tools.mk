@@ -341,7 +341,7 @@ B1_TOP_EQ := $(BUILD)/b1/tcam_top/eqcheck
 eqcheck-b1: eqcheck-b1-tcam_top eqcheck-b1-tcam_part
 eqcheck-b1-tcam_top: $(B1_TOP_EQ)/pass
 
-$(B1_TOP_EQ)/inputs.sha256: FORCE
+$(B1_TOP_EQ)/inputs.sha256: FORCE $(BUILD)/b1/tcam_top/synth/tcam_top.v
 	$(call stamp,$(BUILD)/b1/tcam_top/synth/tcam_top.v $(BUILD)/b1/tcam_top/final/tcam_top.v $(BUILD)/tcam_part/final/tcam_part.v $(tcam_top_MACRO_LIBS),$(SLOW_LIBS) $(EQ_WALL_S))
 
 $(B1_TOP_EQ)/pass: $(B1_TOP_EQ)/inputs.sha256
