@@ -30,7 +30,11 @@ before the run (b1-signoff-1).
    * - ``tcam_part.b1``, ``--release``
      - 14:52, SIGNOFF PASS (55 minutes)
    * - ``tcam_top.b1``, ``--release``
-     - started at 14:52, still running when this record was written
+     - 15:37, SIGNOFF PASS (45 minutes)
+   * - B1's own checks, ``make signoff`` ended (status 0)
+     - 15:38
+   * - ``make handoff-b1``, ``make c0``, hashes
+     - 15:39, 15:40, 15:40
 
 A0's and B0's synthesized netlists and final databases came out byte-equal
 to release-2's, and B1's to those of b1-round-1 on which the record runs
@@ -60,8 +64,12 @@ passed (first 16 hex digits of sha256):
    * - ``b1/tcam_top/synth/tcam_top.v``
      - ``4911557c5e6418dc``
 
-The DEFs and netlists of these levels were compared too, and agreed. C0 was
-not yet built in this run.
+The DEFs and netlists of these levels were compared too, and agreed. C0's
+rounds, made after the sign-off in the same build, gave databases
+byte-equal to release-2's as well (``c0/tcam_part/final/tcam_part.odb``
+``cb9dea4b40d65ca9``, ``c0/tcam_top/final/tcam_top.odb``
+``a85ae81f18e5ed63``, with their DEFs, netlists and GDS): all 26 files that
+release-2's hashes list agree.
 
 The partition's release run passed every check against B1's committed
 record::
@@ -79,6 +87,21 @@ synthesis command outside the make, at 14:05, and came out byte-equal to the
 working build's. The rules are mended in ``9601ee9`` and ``c255e63``: the
 top's round target now builds it.
 
-Open: the top's release run, B1's own checks, ``make handoff-b1`` and C0's
-rounds had not ended in this run when the records were written, so release
-1.2 is not yet released by one clean run.
+The top's release run passed too, and B1's own checks after it::
+
+    PASS  faults       11 of 11 items passed, 411 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tcam_top.b1: 33 passed; not applicable: antenna
+    period_ns=0.8333 setup_slack_ns=0.015893 hold_slack_ns=0.010436 b1_changed_pct=1.23143 power_mw=785.175
+    tcam_part.b1: 0
+    tcam_top.b1: 0
+    own-b1: 0
+
+The own checks were the equivalence of both levels (and its bad case), the
+four-state test on B1's RTL (and its bad case), the scan shift through every
+chain of both levels (and both bad cases), flat timing in both modes at SS
+and FF (setup +31.6 ps, hold +10.4 ps), the target script and the layout
+comparison with A0. The run took 2 hours 32 minutes to the end of
+``make signoff``, and ``make handoff-b1`` then built B1's views in the same
+build. Release 1.2 is released by this run, with the one step above, the
+synthesis of B1's RTL, made outside the make.

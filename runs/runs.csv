@@ -77,3 +77,4 @@ top-b1-signoff-1,tcam_top,signoff,15.9,0,10.4,0,0,3500.9,25895,"first whole run 
 build-lock-1,,make,,,,,,,,"second make in a build folder in use: stopped before reading any rule, naming the first; a make right after another stopped on the ended make's lock until the lock waited 5 s for it"
 b1-own-1,,checks,31.6,0,10.4,,,,,"B1's own checks on release-2's build with B1 round 1: equivalence (top with B1's synthesis, partition with A0), four-state on B1 and its bad case, scan shift of both levels (chain 3: 623 flops), flat timing at 833.3 ps (after spares were counted apart), targets, layout comparison with A0: all passed"
 release-3,tcam_part,signoff,32.2,0,14.8,0,0,3629.9,28941,"release-3 (clean run of 5e35920, REVISIONS=b1): A0 and B0 byte-equal to release-2, B1 byte-equal to b1-round-1; tcam_part.b1 --release SIGNOFF PASS, record 19 of 19; B1 synthesis written outside the make (rule mended); top's release run not ended when recorded"
+release-3,tcam_top,signoff,15.9,0,10.4,0,0,3500.9,25895,"release-3: tcam_top.b1 --release SIGNOFF PASS, record 20 of 20, faults 11 of 11; own-b1 status 0; make signoff ended 0 after 2 h 32 min; C0 rebuilt byte-equal to release-2"
