@@ -284,8 +284,9 @@ is given in Interface, Ring messages.
 
 The sender must send at most one write to one block in any 128 pipe clock
 cycles, which is 111.3 ns at A0 and 106.7 ns at B0. A message is 18 flits,
-72 ns without idle cycles, so writes to one block must end at least 28 ring
-cycles (112 ns) apart, for example 18 flits followed by 10 idle cycles.
+72 ns without idle cycles, so writes to one block that end 28 ring cycles
+(112 ns) apart meet it at every revision, for example 18 flits followed by 10
+idle cycles.
 Messages to different blocks may follow each other with no gap. The ingress
 pipe must leave ``key_valid`` low in at least one cycle of any 128, because
 each write takes an empty key slot.
@@ -400,7 +401,10 @@ the block before the reset, any that it sent during the reset, and any whose
 last flit went out within 15.5 ns (A0) of the end of the reset, which the ring
 side may still discard (Interface, Resets). It then
 writes the boundary rows of the bank that the rows are coded for, commits that
-bank, and writes the masks last in rule order, as in a table load.
+bank, in B1 sends the target-6 write of the live generation whenever a
+partition is to stay disabled, and writes the masks last in rule order, as in
+a table load. A boundary rebuild that the reset interrupts is started again
+from its step 1.
 
 Revision B0
 -----------

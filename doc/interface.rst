@@ -350,10 +350,15 @@ Writes
 
 A complete message with a target from 0 to 5 is a write. The node holds up to
 two writes on the ring side and passes them in order to the pipe domain, which
-holds up to two more. A write that completes while two writes are held on the
-ring side is discarded. The ingress pipe leaves ``key_valid`` low in at least one cycle of any 128,
-and the ring sender issues at most one write to this block in any 128 pipe
-clock cycles. With that traffic no write is discarded, and every write takes a
+holds up to two more. A write holds one of these four places from the
+``ring_clk`` edge that samples its last flit until edge 10 of its slot,
+counting the rising edge of ``pipe_clk`` that samples the slot as edge 0, as
+for a key. A write that completes while all four are held is discarded, and one that completes
+within 4 ``ring_clk`` cycles after a place is freed may be. The ingress pipe
+leaves ``key_valid`` low in at least one cycle of any 128, and the ring sender
+issues at most one write to this block in any 128 pipe clock cycles, counted
+between the ``ring_clk`` edges that sample the last flits of the two messages.
+With that traffic no write is discarded, and every write takes a
 slot within 256 cycles of being ready.
 
 Each write takes one empty key slot (a cycle in which ``key_valid`` is low) and
@@ -365,7 +370,7 @@ writes can take consecutive empty slots.
 A write takes the first empty slot that comes after it is ready. It is never
 ready before the ``ring_clk`` edge that samples the last flit of its message,
 and it is ready at the latest 2 ``ring_clk`` cycles plus 10 ``pipe_clk`` cycles
-after that edge, once the write ahead of it has taken its slot.
+after that edge, or after the slot of the write ahead of it if that is later.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -387,7 +392,7 @@ Requests that meet
      - as a write: keys after its slot see row ``v`` cleared
    * - a table clear and other writes
      - as two writes, in message order
-   * - a write that completes while two are held on the ring side
+   * - a write that completes while all four places are held
      - discarded
    * - a write that completes while the pipe domain is in reset, or within 3 ``ring_clk`` and 4 ``pipe_clk`` cycles after ``pipe_rst_n`` rises (15.5 ns at A0)
      - may be discarded; software resends it
@@ -409,11 +414,12 @@ both clocks running, and may be asserted alone or together with the other.
      - keys in the pipeline, writes held on both sides of the crossing, valid masks (so no rule matches), boundaries, active bank (0)
      - match and action memories, ring forwarding
    * - ``ring_rst_n``
-     - the ring node, the message being taken, writes held on the ring side
-     - writes already passed to the pipe domain, which still take their slots; every table
+     - the ring node, the message being taken, and some or all of the writes that are not yet ready (Writes), the newest first
+     - ready writes, which still take their slots, and every table
 
-A write that has taken its slot when ``pipe_rst_n`` takes effect may be
-applied or dropped. Each write is applied whole or not at all, with one
+A write may be applied or dropped when the pipe domain is held in reset at any
+of edges 1 to 8 of its slot (Writes). A write whose edge 8 came before the
+reset is applied. Each write is applied whole or not at all, with one
 exception: a table clear writes the match memories five cycles before the action
 memories, so a pipe reset in between can leave it applied to the match memories
 only. Software
@@ -592,9 +598,9 @@ so it is not sent while a generation is live. Rows of the new partitions are
 cleared by match rows (target 0) of zeros instead.
 
 A pipe reset sets every enable and clears every mask. Software that resends
-the masks after a reset in the middle of a swap sends the target-6 write of
-the live generation first, and then the masks, so that no key meets a
-half-built generation.
+the masks after a pipe reset, whenever a partition is to stay disabled, sends
+the target-6 write of the live generation first, and then the masks, so that
+no key meets a half-built or an old generation.
 
 The boundaries are shared by both generations, and a bank commit takes a
 slot of its own, so a swap that also changes the boundaries is not atomic.
