@@ -56,7 +56,7 @@ ci-early: tcam_part-place synth-tcam_top
 	$(SIGNOFF) run signoff/tcam_top.toml --early $(BUILD)/tcam_top/synth/tcam_top.v
 
 # Each check must fail its own bad case. These need no layout and take seconds.
-ci-bad: scan-shift-bad flat-timing-bad check-targets-bad xprop-bad xprop-b1-bad check-b0-layout-bad survivor-proof-bad
+ci-bad: scan-shift-bad flat-timing-bad scan-link-hold-bad check-targets-bad xprop-bad xprop-b1-bad check-b0-layout-bad survivor-proof-bad
 
 # sign-off
 # flow/signoff.mk runs the sign-off command on both levels of A0, B0 and C0

@@ -12,9 +12,10 @@ FINAL_SPEF_tcam_top ?= $(SIGNOFF_OUT)/tcam_top/parasitics/CORNER.spef
 FINAL_DEF_tcam_part ?=
 FINAL_DEF_tcam_top ?=
 
-.PHONY: survivor-proof survivor-proof-bad signoff-own scan-shift scan-shift-bad flat-timing flat-timing-bad check-targets check-targets-bad
-signoff-own: scan-shift scan-shift-bad flat-timing flat-timing-bad check-targets check-targets-bad xprop-bad \
-  survivor-proof survivor-proof-bad
+.PHONY: survivor-proof survivor-proof-bad signoff-own scan-shift scan-shift-bad flat-timing flat-timing-bad check-targets check-targets-bad \
+  scan-link-hold scan-link-hold-bad
+signoff-own: scan-shift scan-shift-bad flat-timing flat-timing-bad scan-link-hold scan-link-hold-bad check-targets \
+  check-targets-bad xprop-bad survivor-proof survivor-proof-bad
 
 # cell models
 # The kit models its RVT cells alone. The LVT and SLVT models are copies with
@@ -127,6 +128,48 @@ flat-timing-bad:
 	@grep -q '^FAIL hold: .*, 1 endpoints below zero$$' $(FLAT_CASE_DIR)/func_SS.log \
 	  || { echo "the flat timing check passed the hold miss"; exit 1; }
 	@echo "the flat timing check failed the bad case, as it must"
+
+# scan links into the masks
+# Each chain link from a holding register into a mask register is timed for
+# shift hold at both corners, as the constraints read and again as one
+# cycle, since the write data exception must leave every scan input out.
+SCAN_LINK_CORNERS := SS FF
+SCAN_LINK_REPORTS := $(foreach corner,$(SCAN_LINK_CORNERS),$(CHECKS_DIR)/scan_link_hold/$(corner).rpt)
+
+scan-link-hold: $(SCAN_LINK_REPORTS)
+
+$(CHECKS_DIR)/scan_link_hold/inputs.sha256: FORCE
+	$(call stamp,$(FINAL_NETLIST_tcam_part) $(foreach corner,$(SCAN_LINK_CORNERS),$(subst CORNER,$(corner),$(FINAL_SPEF_tcam_part))) \
+	  $(wildcard $(FLOW_ROOT)/constraints/tcam_part*.sdc) $(FLOW_ROOT)/scripts/scan_link_hold.tcl)
+
+$(CHECKS_DIR)/scan_link_hold/%.rpt: $(CHECKS_DIR)/scan_link_hold/inputs.sha256
+	@rm -f $@
+	@mkdir -p $(@D)
+	@echo "scan link hold $*"
+	@env CORNER=$* REPORT=$@.run NETLIST=$(FINAL_NETLIST_tcam_part) SPEF=$(FINAL_SPEF_tcam_part) \
+	  SDC=$(FLOW_ROOT)/constraints/tcam_part.shift.sdc LIBRARY_DIR=$(KIT_DIR)/lib/NLDM \
+	  timeout 900 $(FLAT_TIMER) $(FLOW_ROOT)/scripts/scan_link_hold.tcl > $(@D)/$*.log 2>&1 || { tail -n 6 $(@D)/$*.log; exit 1; }
+	@grep '^PASS' $@.run
+	@tail -n 1 $@.run | grep -qx 'LINKS PASS' || { tail -n 6 $(@D)/$*.log; exit 1; }
+	@mv $@.run $@
+
+# The bad case has two links under an exception that names the mask cells,
+# the second with its capture clock four buffers late: the check must find
+# both covered and the second below zero.
+SCAN_LINK_CASE := $(FLOW_ROOT)/tests/cases/scan_link_hold_bad
+SCAN_LINK_CASE_DIR := $(CHECKS_DIR)/scan_link_hold_bad
+
+scan-link-hold-bad:
+	@mkdir -p $(SCAN_LINK_CASE_DIR)
+	@if env CORNER=FF REPORT=$(SCAN_LINK_CASE_DIR)/FF.rpt NETLIST=$(SCAN_LINK_CASE)/tcam_part.v \
+	  SPEF=$(SCAN_LINK_CASE)/tcam_part.spef SDC=$(SCAN_LINK_CASE)/shift.sdc LIBRARY_DIR=$(KIT_DIR)/lib/NLDM \
+	  timeout 300 $(FLAT_TIMER) $(FLOW_ROOT)/scripts/scan_link_hold.tcl > $(SCAN_LINK_CASE_DIR)/FF.log 2>&1; then \
+	  tail -n 6 $(SCAN_LINK_CASE_DIR)/FF.log; echo "the scan link check passed a bad input"; exit 1; fi
+	@grep -q '^FAIL exceptions: 2 links' $(SCAN_LINK_CASE_DIR)/FF.log \
+	  || { tail -n 6 $(SCAN_LINK_CASE_DIR)/FF.log; echo "the scan link check missed the covered links"; exit 1; }
+	@grep -q '^FAIL hold: .*, 1 links below zero$$' $(SCAN_LINK_CASE_DIR)/FF.log \
+	  || { tail -n 6 $(SCAN_LINK_CASE_DIR)/FF.log; echo "the scan link check passed the hold miss"; exit 1; }
+	@echo "the scan link check failed the bad case, as it must"
 
 # targets that sign-off does not measure
 check-targets:

@@ -92,9 +92,9 @@ endef
 $(eval $(call own_check_rules,a0,$(SIGNOFF_STATUS)/tcam_part.status $(SIGNOFF_STATUS)/tcam_top.status,\
   signoff-own xprop))
 $(eval $(call own_check_rules,b0,$(SIGNOFF_STATUS)/tcam_part.b0.status $(SIGNOFF_STATUS)/tcam_top.b0.status,\
-  eqcheck-b0 eqcheck-b0-bad scan-shift flat-timing check-targets check-eco-layout $$(B0_CHECKS)))
+  eqcheck-b0 eqcheck-b0-bad scan-shift flat-timing scan-link-hold check-targets check-eco-layout $$(B0_CHECKS)))
 $(eval $(call own_check_rules,c0,$(SIGNOFF_STATUS)/tcam_part.c0.status $(SIGNOFF_STATUS)/tcam_top.c0.status,\
-  eqcheck-c0 eqcheck-c0-bad scan-shift flat-timing check-targets check-eco-layout c0-drop $$(C0_CHECKS)))
+  eqcheck-c0 eqcheck-c0-bad scan-shift flat-timing scan-link-hold check-targets check-eco-layout c0-drop $$(C0_CHECKS)))
 $(eval $(call own_check_rules,b1,$(SIGNOFF_STATUS)/tcam_part.b1.status $(SIGNOFF_STATUS)/tcam_top.b1.status,\
-  eqcheck-b1 eqcheck-b1-bad xprop-b1 xprop-b1-bad scan-shift scan-shift-bad flat-timing check-targets check-eco-layout \
+  eqcheck-b1 eqcheck-b1-bad xprop-b1 xprop-b1-bad scan-shift scan-shift-bad flat-timing scan-link-hold check-targets check-eco-layout \
   $$(B1_CHECKS)))
