@@ -20,6 +20,20 @@ if {!([info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE))} {
 
 source [file join [file dirname [info script]] tcam_part.sdc]
 
+# released A0 layout
+# A0's partition was laid out and released with the write-data exception on
+# the whole mask registers, scan inputs included. Its layout flow sets
+# A0_LAYOUT and keeps that, so that make rebuilds the released database.
+# Sign-off, flat timing and the ECO rounds leave it out and time these scan
+# links as one cycle.
+if {[info exists ::env(A0_LAYOUT)] && $::env(A0_LAYOUT)} {
+    set released_links [get_pins -quiet {mask_a_q*/SI mask_b_q*/SI}]
+    if {[llength $released_links]} {
+        set_multicycle_path 2 -setup -from $holding -to $released_links
+        set_multicycle_path 2 -hold -from $holding -to $released_links
+    }
+}
+
 # With SCAN_FREE the layout flow times scan_en too. It only changes between
 # shift and capture at the 100 MHz test clock, so its paths get one shift
 # period, not one pipe period.

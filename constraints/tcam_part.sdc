@@ -24,10 +24,13 @@ set_output_delay {*}$pipe_ports -min 0 [all_outputs]
 
 # write data
 set holding [get_cells {hold0_q* hold1_q*}]
-set written [concat [get_pins */wd_in*] [get_cells {mask_a_q* mask_b_q*}]]
+set written [concat [get_pins */wd_in*] [get_pins {mask_a_q*/D mask_b_q*/D}]]
 # A holding register is loaded at least two cycles before the slot that writes
 # from it and is not reloaded at that edge or the one before, as the assertions
-# on hold_load in tcam_part check, so its paths to wd_in and the masks take two cycles.
+# on hold_load in the K2 fan-out check, so its paths to wd_in and to the masks'
+# D pins take two cycles. In shift mode the masks load from their scan inputs,
+# and what the memories take is no part of the scan test. The scan inputs stay
+# out, because every scan flop loads at every shift edge.
 set_multicycle_path 2 -setup -from $holding -to $written
 # No edge that writes from a holding register also loads it, so the hold check
 # at the launch edge guards no write. Moving it back one cycle spares the

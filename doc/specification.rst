@@ -605,8 +605,11 @@ clock groups are set.
      - Paths
      - Reason
    * - multicycle, setup 2 and hold 2
-     - partition holding registers (``hold0_q``, ``hold1_q``) to memory ``wd_in`` and the valid masks
-     - the two-cycle rule, checked by RTL assertions in the K2 fan-out, and no edge that writes from a holding register loads it
+     - partition holding registers (``hold0_q``, ``hold1_q``) to memory ``wd_in`` and the valid masks' ``D`` pins, in both modes
+     - the two-cycle rule, checked by RTL assertions in the K2 fan-out, and no edge that writes from a holding register loads it. In shift mode the masks load from their scan inputs, which the exception leaves out because every scan flop loads at every shift edge, and what the memories take is no part of the scan test
+   * - multicycle, setup 2 and hold 2, in A0's partition layout flow only
+     - partition holding registers to the valid masks' scan inputs
+     - A0's partition was laid out and released with the exception above on the whole mask registers, so its flow keeps it there and rebuilds the released database. Sign-off, flat timing and the ECO rounds time these links as one cycle
    * - multicycle, setup 2 and hold 1
      - pipe-side entries to the boundary banks and action memory ``wd_in``
      - the two-cycle rule, checked by RTL assertions, with hold at the launch edge

@@ -8,6 +8,10 @@ PYTHON ?= python3
 
 tcam_part_netlist ?= $(BUILD)/tcam_part/synth/tcam_part.v
 tcam_part_sdc ?= $(FLOW_ROOT)/constraints/tcam_part.func.sdc
+tcam_part_sdc_files := $(tcam_part_sdc) $(FLOW_ROOT)/constraints/tcam_part.sdc
+# A0's released layout keeps the write-data exception that it was built
+# with, as constraints/tcam_part.func.sdc gives it under A0_LAYOUT.
+tcam_part_layout_env := A0_LAYOUT=1
 tcam_part_build ?= $(BUILD)/tcam_part
 
 # stage rules
@@ -31,23 +35,23 @@ endef
 
 pnr_odb = $($(1)_build)/$(2)/$(1).odb
 
-$(eval $(call pnr_stage,tcam_part,floorplan,$(tcam_part_netlist) $(tcam_part_sdc),$(call pnr_odb,tcam_part,floorplan)))
+$(eval $(call pnr_stage,tcam_part,floorplan,$(tcam_part_netlist) $(tcam_part_sdc_files),$(call pnr_odb,tcam_part,floorplan),$(tcam_part_layout_env)))
 $(eval $(call pnr_stage,tcam_part,pdn,$(call pnr_odb,tcam_part,floorplan),$(call pnr_odb,tcam_part,pdn)))
-$(eval $(call pnr_stage,tcam_part,place,$(call pnr_odb,tcam_part,pdn) $(tcam_part_sdc),$(call pnr_odb,tcam_part,place)))
+$(eval $(call pnr_stage,tcam_part,place,$(call pnr_odb,tcam_part,pdn) $(tcam_part_sdc_files),$(call pnr_odb,tcam_part,place),$(tcam_part_layout_env)))
 $(eval $(call pnr_stage,tcam_part,abstract,$(call pnr_odb,tcam_part,place),$(tcam_part_build)/abstract/tcam_part.lef,CORNER=lef))
-$(eval $(call pnr_stage,tcam_part,abstract,$(call pnr_odb,tcam_part,place) $(tcam_part_sdc),$(tcam_part_build)/abstract/tcam_part_slow.lib,CORNER=slow))
-$(eval $(call pnr_stage,tcam_part,abstract,$(call pnr_odb,tcam_part,place) $(tcam_part_sdc),$(tcam_part_build)/abstract/tcam_part_fast.lib,CORNER=fast))
+$(eval $(call pnr_stage,tcam_part,abstract,$(call pnr_odb,tcam_part,place) $(tcam_part_sdc_files),$(tcam_part_build)/abstract/tcam_part_slow.lib,CORNER=slow $(tcam_part_layout_env)))
+$(eval $(call pnr_stage,tcam_part,abstract,$(call pnr_odb,tcam_part,place) $(tcam_part_sdc_files),$(tcam_part_build)/abstract/tcam_part_fast.lib,CORNER=fast $(tcam_part_layout_env)))
 
 # Scan enable stays free from the tree on, so that shift paths get hold repair.
-$(eval $(call pnr_stage,tcam_part,cts,$(call pnr_odb,tcam_part,place) $(tcam_part_sdc),$(call pnr_odb,tcam_part,cts),SCAN_FREE=1))
-$(eval $(call pnr_stage,tcam_part,route,$(call pnr_odb,tcam_part,cts) $(tcam_part_sdc),$(call pnr_odb,tcam_part,route),SCAN_FREE=1))
+$(eval $(call pnr_stage,tcam_part,cts,$(call pnr_odb,tcam_part,place) $(tcam_part_sdc_files),$(call pnr_odb,tcam_part,cts),SCAN_FREE=1 $(tcam_part_layout_env)))
+$(eval $(call pnr_stage,tcam_part,route,$(call pnr_odb,tcam_part,cts) $(tcam_part_sdc_files),$(call pnr_odb,tcam_part,route),SCAN_FREE=1 $(tcam_part_layout_env)))
 $(eval $(call pnr_stage,tcam_part,finish,$(call pnr_odb,tcam_part,route) $(FLOW_ROOT)/scripts/merge_gds.py,$(call pnr_odb,tcam_part,final),PYTHON=$(PYTHON)))
 
 # hand-off views, each corner in a session of its own
 tcam_part_corners := slow typical fast
 tcam_part_views := $(tcam_part_build)/final/tcam_part.lef $(foreach corner,$(tcam_part_corners),$(tcam_part_build)/views/tcam_part_$(corner).lib)
 $(eval $(call pnr_stage,tcam_part,views,$(call pnr_odb,tcam_part,final),$(tcam_part_build)/final/tcam_part.lef,CORNER=lef))
-$(foreach corner,$(tcam_part_corners),$(eval $(call pnr_stage,tcam_part,views,$(call pnr_odb,tcam_part,final) $(tcam_part_sdc),$(tcam_part_build)/views/tcam_part_$(corner).lib,CORNER=$(corner))))
+$(foreach corner,$(tcam_part_corners),$(eval $(call pnr_stage,tcam_part,views,$(call pnr_odb,tcam_part,final) $(tcam_part_sdc_files),$(tcam_part_build)/views/tcam_part_$(corner).lib,CORNER=$(corner) $(tcam_part_layout_env))))
 
 # the placed netlist, for the equivalence check
 EQ_NETLIST_tcam_part = $(tcam_part_build)/place/tcam_part.v

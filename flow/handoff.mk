@@ -45,7 +45,8 @@ $(HANDOFF)/$(1)/tcam_part/tcam_part.gds: $(handoff_$(1)_part)/final/tcam_part.gd
 	cp $(foreach corner,$(CORNERS),$(handoff_$(1)_part)/views/tcam_part_$(corner).lib $(handoff_$(1)_part)/views/tcam_part_$(corner).spef) $$(@D)/
 	cp $(handoff_$(1)_part)/final/tcam_part.gds $$@
 
-$(HANDOFF)/$(1)/tcam_part/tcam_part.%.sdc: $(handoff_$(1)_part)/views/tcam_part_slow.lib constraints/tcam_part.%.sdc flow/tcam_part/sdc.tcl
+$(HANDOFF)/$(1)/tcam_part/tcam_part.%.sdc: $(handoff_$(1)_part)/views/tcam_part_slow.lib constraints/tcam_part.%.sdc constraints/tcam_part.sdc \
+  flow/tcam_part/sdc.tcl
 	@mkdir -p $$(@D)
 	cd $$(FLOW_ROOT) && env BUILD_DIR=$(handoff_$(1)_part) SDC_FILE=constraints/tcam_part.$$*.sdc SDC_OUT=$$@ \
 	  PIPE_PERIOD_PS=$(handoff_$(1)_period) $$(PNR) flow/tcam_part/sdc.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }

@@ -83,14 +83,15 @@ if {[catch {
 
     # partition exceptions
     # The partition's constraints give its write data two cycles, with the
-    # hold check one cycle back, and derate its typical-only memories twice.
+    # hold check one cycle back, up to the memories and the masks' D pins, and
+    # derate its typical-only memories twice.
     # Only these are repeated here, since its port budgets would replace the
     # top's.
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
     foreach partition $partitions {
         set holding [get_cells [list $partition/hold0_q* $partition/hold1_q*]]
-        set written [concat [get_pins $partition/*/wd_in*] [get_cells [list $partition/mask_a_q* $partition/mask_b_q*]]]
+        set written [concat [get_pins $partition/*/wd_in*] [get_pins [list $partition/mask_a_q*/D $partition/mask_b_q*/D]]]
         set_multicycle_path 2 -setup -from $holding -to $written
         set_multicycle_path 2 -hold -from $holding -to $written
     }
