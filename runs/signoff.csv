@@ -5,7 +5,7 @@ tcam_part,bench_lookups_per_mcycle,992187
 tcam_part,cell_area_um2,3588.49
 tcam_part,core_area_um2,90704.9
 tcam_part,die_area_um2,103403
-tcam_part,excepted_endpoints,34876
+tcam_part,excepted_endpoints,34816
 tcam_part,exceptions,6
 tcam_part,hold_slack_ns,0.014807
 tcam_part,multicycles,4
