@@ -56,7 +56,7 @@ tcam_part.c0,cell_area_um2,3588.49
 tcam_part.c0,core_area_um2,90704.9
 tcam_part.c0,die_area_um2,103403
 tcam_part.c0,eco_changed_pct,0.020971
-tcam_part.c0,excepted_endpoints,34876
+tcam_part.c0,excepted_endpoints,34816
 tcam_part.c0,exceptions,6
 tcam_part.c0,hold_slack_ns,0.014807
 tcam_part.c0,multicycles,4
