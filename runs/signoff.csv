@@ -39,7 +39,7 @@ tcam_part.b1,cell_area_um2,3629.87
 tcam_part.b1,core_area_um2,90704.9
 tcam_part.b1,die_area_um2,103403
 tcam_part.b1,eco_changed_pct,1.16738
-tcam_part.b1,excepted_endpoints,34876
+tcam_part.b1,excepted_endpoints,34816
 tcam_part.b1,exceptions,6
 tcam_part.b1,hold_slack_ns,0.014807
 tcam_part.b1,multicycles,4
