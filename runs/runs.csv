@@ -78,3 +78,16 @@ build-lock-1,,make,,,,,,,,"second make in a build folder in use: stopped before 
 b1-own-1,,checks,31.6,0,10.4,,,,,"B1's own checks on release-2's build with B1 round 1: equivalence (top with B1's synthesis, partition with A0), four-state on B1 and its bad case, scan shift of both levels (chain 3: 623 flops), flat timing at 833.3 ps (after spares were counted apart), targets, layout comparison with A0: all passed"
 release-3,tcam_part,signoff,32.2,0,14.8,0,0,3629.9,28941,"release-3 (clean run of 5e35920, REVISIONS=b1): A0 and B0 byte-equal to release-2, B1 byte-equal to b1-round-1; tcam_part.b1 --release SIGNOFF PASS, record 19 of 19; B1 synthesis written outside the make (rule mended); top's release run not ended when recorded"
 release-3,tcam_top,signoff,15.9,0,10.4,0,0,3500.9,25895,"release-3: tcam_top.b1 --release SIGNOFF PASS, record 20 of 20, faults 11 of 11; own-b1 status 0; make signoff ended 0 after 2 h 32 min; C0 rebuilt byte-equal to release-2"
+scan-link-hold-1,tcam_part,checks,,,19.7,,,,,"release-3's A0 partition with the shift constraints of 92e3d12: 15 scan links from holding registers into masks, all 15 under the write-data exception (hold read about 10 ns late); timed as one cycle, worst 19.7 ps at FF (hold0_q[220] to mask_b_q[171]) and 59.4 ps at SS"
+part-route-6,tcam_part,route,,,,13760,,,,"A0 flow with the mended exception alone: placement took another course, GRT-0116 with 19% of the die over capacity, up to 147%, 13,760 tracks over 115%, 10 gcell edges short; not adopted"
+part-route-7,tcam_part,route,,,,14479,,,,"as part-route-6 with every path into a scan input bounded by one shift period: GRT-0116, 19%, up to 146%, 14,479 tracks over 115%, 11 edges short; not adopted (A0_LAYOUT keeps the released layout)"
+part-signoff-9,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"--release of the mended constraints on the rebuilt A0 partition, byte-equal to release-3's: every check passed but record (excepted_endpoints 34,816 against 34,876)"
+part-b0-signoff-4,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"--release of the mended constraints on the B0 partition: every check passed but record (excepted_endpoints 34,816 against 34,876)"
+part-signoff-10,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"a1002f2, empty build, databases byte-equal to release-3's: --record SIGNOFF PASS, excepted_endpoints 34,816, other figures as recorded"
+part-b0-signoff-5,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"a1002f2, same build: --record SIGNOFF PASS, excepted_endpoints 34,816, eco_changed_pct 0.014"
+part-c0-signoff-4,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"a1002f2, same build: --record SIGNOFF PASS, excepted_endpoints 34,816, eco_changed_pct 0.021"
+part-b1-signoff-2,tcam_part,signoff,32.2,0,14.8,0,0,3629.9,28941,"a1002f2, same build: --record SIGNOFF PASS, excepted_endpoints 34,816, eco_changed_pct 1.17"
+scan-link-hold-2,,checks,21.3,0,10.4,,,,,"a1002f2, each revision's sign-off extraction (tops from --only parasitics): 15 links, none under an exception, 19.7 ps at FF and 59.4 ps at SS at A0, B0, C0 and B1; flat timing passed in both modes at SS and FF (worst func setup 21.3 ps at C0)"
+part-signoff-11,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"a1002f2 build, --release against the new record: SIGNOFF PASS, record 18 of 18"
+part-b0-signoff-6,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"a1002f2 build, --release: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, goals 4 of 4"
+part-c0-signoff-5,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"a1002f2 build, --release: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, goals 4 of 4"
