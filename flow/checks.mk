@@ -92,7 +92,7 @@ flat-timing: $(FLAT_REPORTS)
 
 $(CHECKS_DIR)/flat_timing/inputs.sha256: FORCE
 	$(call stamp,$(FINAL_NETLIST_tcam_part) $(FINAL_NETLIST_tcam_top) $(flat_spefs) \
-	  $(wildcard $(FLOW_ROOT)/constraints/tcam_top*.sdc) $(FLOW_ROOT)/scripts/flat_timing.tcl,$(PIPE_PERIOD_PS))
+	  $(wildcard $(FLOW_ROOT)/constraints/tcam_top*.sdc) $(FLOW_ROOT)/scripts/flat_timing.tcl $(FLOW_ROOT)/scripts/timing_common.tcl,$(PIPE_PERIOD_PS))
 
 $(CHECKS_DIR)/flat_timing/%.rpt: $(CHECKS_DIR)/flat_timing/inputs.sha256
 	@rm -f $@
@@ -140,7 +140,7 @@ scan-link-hold: $(SCAN_LINK_REPORTS)
 
 $(CHECKS_DIR)/scan_link_hold/inputs.sha256: FORCE
 	$(call stamp,$(FINAL_NETLIST_tcam_part) $(foreach corner,$(SCAN_LINK_CORNERS),$(subst CORNER,$(corner),$(FINAL_SPEF_tcam_part))) \
-	  $(wildcard $(FLOW_ROOT)/constraints/tcam_part*.sdc) $(FLOW_ROOT)/scripts/scan_link_hold.tcl)
+	  $(wildcard $(FLOW_ROOT)/constraints/tcam_part*.sdc) $(FLOW_ROOT)/scripts/scan_link_hold.tcl $(FLOW_ROOT)/scripts/timing_common.tcl)
 
 $(CHECKS_DIR)/scan_link_hold/%.rpt: $(CHECKS_DIR)/scan_link_hold/inputs.sha256
 	@rm -f $@

@@ -1,18 +1,4 @@
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc result {passed line} {
-    if {!$passed} {
-        incr ::failed
-    }
-    set line "[expr {$passed ? "PASS" : "FAIL"}] $line"
-    puts $line
-    puts $::output $line
-}
+source [file join [file dirname [info script]] timing_common.tcl]
 
 set mode [setting MODE func]
 set corner [setting CORNER SS]
@@ -38,28 +24,7 @@ if {[catch {
     }
 
     # libraries
-    # The kit's cells have timing groups on output ports, which OpenSTA skips.
-    suppress_msg 1212
-    foreach kind {AO INVBUF OA SIMPLE} {
-        foreach vt {LVT RVT SLVT} {
-            read_liberty [lindex [glob $library_dir/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib*] 0]
-        }
-    }
-    # The kit makes the clock gate's arc conditional on its enables, and
-    # OpenSTA then passes no clock edge where case analysis holds SE at 1, as
-    # in shift mode. A copy without the condition keeps those registers timed.
-    foreach vt {LVT RVT SLVT} {
-        set source [lindex [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
-        set input [open $source]
-        set text [read $input]
-        close $input
-        set copy $report.[file tail $source]
-        set output [open $copy w]
-        puts -nonewline $output [string map [list {when : "(ENA) + (!ENA * SE)";} {}] $text]
-        close $output
-        read_liberty $copy
-        file delete $copy
-    }
+    read_corner_libraries $library_dir $corner $report
     read_liberty $library_dir/fakeram7_64x256.lib
     read_liberty $library_dir/fakeram_256x64.lib
 

@@ -1,18 +1,4 @@
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc result {passed line} {
-    if {!$passed} {
-        incr ::failed
-    }
-    set line "[expr {$passed ? "PASS" : "FAIL"}] $line"
-    puts $line
-    puts $::output $line
-}
+source [file join [file dirname [info script]] timing_common.tcl]
 
 proc link_slack {from to} {
     set paths [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1]
@@ -42,27 +28,7 @@ if {[catch {
     }
 
     # libraries
-    suppress_msg 1212
-    foreach kind {AO INVBUF OA SIMPLE} {
-        foreach vt {LVT RVT SLVT} {
-            read_liberty [lindex [glob $library_dir/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib*] 0]
-        }
-    }
-    # The kit makes the clock gate's arc conditional on its enables, so
-    # OpenSTA passes no clock edge where shift mode holds SE at 1. A copy
-    # without the condition keeps the gated registers timed, as sign-off does.
-    foreach vt {LVT RVT SLVT} {
-        set source [lindex [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
-        set input [open $source]
-        set text [read $input]
-        close $input
-        set copy $report.[file tail $source]
-        set copy_file [open $copy w]
-        puts -nonewline $copy_file [string map [list {when : "(ENA) + (!ENA * SE)";} {}] $text]
-        close $copy_file
-        read_liberty $copy
-        file delete $copy
-    }
+    read_corner_libraries $library_dir $corner $report
     read_liberty $library_dir/fakeram7_64x256.lib
 
     read_verilog $netlist
