@@ -14,14 +14,7 @@ set library_dir [setting LIBRARY_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
 set failed 0
 
 if {[catch {
-    foreach file [list $part_netlist $top_netlist $part_spef $top_spef $sdc] {
-        if {![file readable $file]} {
-            error "no file $file"
-        }
-    }
-    if {$corner ni {SS FF}} {
-        error "corner $corner is neither SS nor FF"
-    }
+    require_files [list $part_netlist $top_netlist $part_spef $top_spef $sdc]
 
     # libraries
     read_corner_libraries $library_dir $corner $report

@@ -18,14 +18,7 @@ set failed 0
 set output [open $report w]
 
 if {[catch {
-    foreach file [list $netlist $spef $sdc] {
-        if {![file readable $file]} {
-            error "no file $file"
-        }
-    }
-    if {$corner ni {SS FF}} {
-        error "corner $corner is neither SS nor FF"
-    }
+    require_files [list $netlist $spef $sdc]
 
     # libraries
     read_corner_libraries $library_dir $corner $report

@@ -14,6 +14,14 @@ proc result {passed line} {
     puts $::output $line
 }
 
+proc require_files {files} {
+    foreach file $files {
+        if {![file readable $file]} {
+            error "no file $file"
+        }
+    }
+}
+
 # kit libraries of one corner
 # The kit's cells have timing groups on output ports, which OpenSTA skips.
 # The kit makes the clock gate's arc conditional on its enables, and OpenSTA
@@ -21,6 +29,9 @@ proc result {passed line} {
 # mode. A copy without the condition, written beside the report and deleted
 # once read, keeps those registers timed, as sign-off does.
 proc read_corner_libraries {library_dir corner scratch} {
+    if {$corner ni {SS FF}} {
+        error "corner $corner is neither SS nor FF"
+    }
     suppress_msg 1212
     foreach kind {AO INVBUF OA SIMPLE} {
         foreach vt {LVT RVT SLVT} {
