@@ -252,7 +252,10 @@ extraction of the partition and on sign-off's extraction of the top alone
      - 31.9
      - 10.4
 
-The layout is unchanged, so its picture is still ``img/top-final-6.png``.
+Both checks ran again at ``048df3f``, once both scripts took their shared
+procedures from one file, and gave the same lines. Both bad cases still
+failed there. The layout is unchanged, so its picture is still
+``img/top-final-6.png``.
 
 Release runs
 ------------
