@@ -91,3 +91,4 @@ scan-link-hold-2,,checks,21.3,0,10.4,,,,,"a1002f2, each revision's sign-off extr
 part-signoff-11,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"a1002f2 build, --release against the new record: SIGNOFF PASS, record 18 of 18"
 part-b0-signoff-6,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"a1002f2 build, --release: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, goals 4 of 4"
 part-c0-signoff-5,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"a1002f2 build, --release: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, goals 4 of 4"
+part-b1-signoff-3,tcam_part,signoff,32.2,0,14.8,0,0,3629.9,28941,"a1002f2 build, --release: SIGNOFF PASS, record 19 of 19, frozen 8 of 8, goals 4 of 4"

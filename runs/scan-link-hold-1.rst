@@ -274,9 +274,13 @@ three side by side on 6 cores each::
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS tcam_part.c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       8 of 8 items passed, 400 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tcam_part.b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Their figures equal the record runs'. B1's release run had not ended when
-this record was written.
+Their figures equal the record runs'. Each took 75 to 110 minutes beside the
+others.
 
 Not run
 -------
