@@ -70,7 +70,7 @@ B0_SIGNOFF_MODE ?= --record
 
 # own checks of the ECO revisions, on sign-off's netlists and parasitics
 # $(call eco_checks,REVISION,PERIOD_PS)
-eco_checks = SIGNOFF_OUT=$(BUILD)/signoff CHECKS_DIR=$(BUILD)/checks_$(1) PIPE_PERIOD_PS=$(2) ECO_REVISION=$(1) \
+eco_checks = SIGNOFF_OUT=$(BUILD)/signoff CHECKS_DIR=$(BUILD)/checks_$(1) FLAT_PERIOD_PS=$(2) ECO_REVISION=$(1) \
   FINAL_NETLIST_tcam_part=$(BUILD)/signoff/tcam_part.$(1)/layout/final.v \
   FINAL_NETLIST_tcam_top=$(BUILD)/signoff/tcam_top.$(1)/layout/final.v \
   FINAL_SPEF_tcam_part=$(BUILD)/signoff/tcam_part.$(1)/parasitics/CORNER.spef \

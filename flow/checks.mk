@@ -85,6 +85,9 @@ FLAT_TIMER ?= $(PNR)
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_WALL_S ?= 3600
+# The revision's pipe period for the func mode. It has a name of its own, since
+# PIPE_PERIOD_PS given to make reaches A0's synthesis and layout too.
+FLAT_PERIOD_PS ?= $(PIPE_PERIOD_PS)
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat_timing/$(mode)_$(corner).rpt))
 flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(FINAL_SPEF_tcam_part) $(FINAL_SPEF_tcam_top)))
 
@@ -92,13 +95,13 @@ flat-timing: $(FLAT_REPORTS)
 
 $(CHECKS_DIR)/flat_timing/inputs.sha256: FORCE
 	$(call stamp,$(FINAL_NETLIST_tcam_part) $(FINAL_NETLIST_tcam_top) $(flat_spefs) \
-	  $(wildcard $(FLOW_ROOT)/constraints/tcam_top*.sdc) $(FLOW_ROOT)/scripts/flat_timing.tcl $(FLOW_ROOT)/scripts/timing_common.tcl,$(PIPE_PERIOD_PS))
+	  $(wildcard $(FLOW_ROOT)/constraints/tcam_top*.sdc) $(FLOW_ROOT)/scripts/flat_timing.tcl $(FLOW_ROOT)/scripts/timing_common.tcl,$(FLAT_PERIOD_PS))
 
 $(CHECKS_DIR)/flat_timing/%.rpt: $(CHECKS_DIR)/flat_timing/inputs.sha256
 	@rm -f $@
 	@mkdir -p $(@D)
 	@echo "flat timing $*"
-	@env MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REPORT=$@.run \
+	@env MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REPORT=$@.run PIPE_PERIOD_PS=$(FLAT_PERIOD_PS) \
 	  PART_NETLIST=$(FINAL_NETLIST_tcam_part) TOP_NETLIST=$(FINAL_NETLIST_tcam_top) \
 	  PART_SPEF=$(FINAL_SPEF_tcam_part) TOP_SPEF=$(FINAL_SPEF_tcam_top) LIBRARY_DIR=$(KIT_DIR)/lib/NLDM \
 	  timeout $(FLAT_WALL_S) $(FLAT_TIMER) $(FLOW_ROOT)/scripts/flat_timing.tcl \

@@ -35,19 +35,27 @@ after_run = $(if $(filter $(1),$(SIGNOFF_CONFIGS)),$(SIGNOFF_STATUS)/$(1).status
 signoff-runs: $(SIGNOFF_CONFIGS:%=$(SIGNOFF_STATUS)/%.status) $(REVISIONS:%=$(SIGNOFF_STATUS)/own-%.status)
 
 # sign-off's extraction alone
-# $(1) configuration, $(2) database it needs
+# $(1) configuration, $(2) what builds its database, $(3) the files it reads
+# Each run dates its SPEF, so a run at every make would redo every round that
+# reads it. The run is redone only when the files that it reads change.
 define extracted_rules
-$(EXTRACTED)/$(1)/done: $(2)
+$(EXTRACTED)/$(1).inputs.sha256: FORCE | $(2)
+	$$(call stamp,$(3) signoff/$(1).toml)
+
+$(EXTRACTED)/$(1)/done: $(EXTRACTED)/$(1).inputs.sha256
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j $$(SPEF_JOBS) --out $$(@D) > $$(@D).log 2>&1 \
 	  || { tail -n 5 $$(@D).log; exit 1; }
 	touch $$@
 endef
-$(eval $(call extracted_rules,tcam_part,tcam_part))
-$(eval $(call extracted_rules,tcam_top,tcam_top))
-$(eval $(call extracted_rules,tcam_part.b0,b0-tcam_part))
-$(eval $(call extracted_rules,tcam_top.b0,b0-tcam_top))
+extracted_part_files = $(addprefix $(1)/tcam_part/final/tcam_part.,def gds) signoff/tcam_part.limits.toml
+extracted_top_files = $(addprefix $(1)/tcam_top/final/tcam_top.,def gds) $(1)/tcam_part/final/tcam_part.lef \
+  signoff/tcam_top.limits.toml signoff/tcam_top.power.toml
+$(eval $(call extracted_rules,tcam_part,tcam_part,$(call extracted_part_files,$(BUILD))))
+$(eval $(call extracted_rules,tcam_top,tcam_top,$(call extracted_top_files,$(BUILD))))
+$(eval $(call extracted_rules,tcam_part.b0,b0-tcam_part,$(call extracted_part_files,$(B0_BUILD))))
+$(eval $(call extracted_rules,tcam_top.b0,b0-tcam_top,$(call extracted_top_files,$(B0_BUILD))))
 
 # The rounds read that extraction, and start once it is written.
 $(B0_BUILD)/tcam_part/round1/inputs.sha256: $(if $(SIGNOFF_SCHEDULE),$(EXTRACTED)/tcam_part/done)
@@ -80,14 +88,16 @@ $(eval $(call signoff_run_rules,tcam_top.b1,b1,b1-tcam_top $(HANDOFF)/b1/pin_ord
   | $(call after_run,tcam_top.c0) $(call after_run,tcam_top.b0)))
 
 # own checks of each revision, on sign-off's netlists and parasitics
-# They run one at a time, since each flat timing session holds the whole
-# block beside the whole runs.
+# A revision's checks run one at a time, since each flat timing session holds
+# the whole block beside the whole runs. They run without the schedule, so
+# that no prerequisite of a check reaches back through an extraction to the
+# rounds and layouts of earlier revisions, which other runs may be reading.
 # $(1) revision, $(2) the runs they read, $(3) targets and settings
 define own_check_rules
 $(SIGNOFF_STATUS)/own-$(1).status: $(2)
 	@mkdir -p $$(@D)
 	@echo "own checks $(1)"
-	@$$(MAKE) -j1 -k $(3) > $$(@D)/own-$(1).log 2>&1; echo $$$$? > $$@; tail -n 1 $$(@D)/own-$(1).log
+	@$$(MAKE) -j1 -k $(3) SIGNOFF_SCHEDULE= > $$(@D)/own-$(1).log 2>&1; echo $$$$? > $$@; tail -n 1 $$(@D)/own-$(1).log
 endef
 $(eval $(call own_check_rules,a0,$(SIGNOFF_STATUS)/tcam_part.status $(SIGNOFF_STATUS)/tcam_top.status,\
   signoff-own xprop))
