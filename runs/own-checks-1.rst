@@ -125,5 +125,14 @@ their content stamps kept what had not changed:
      - n/a
      - passed at 02:26 on the same sources, bad case failed as it must
 
-Not run: a clean ``make signoff`` of all four revisions, the whole sign-off
-runs, and A0's and B0's own checks, whose dry runs reach no build step.
+A0's and B0's own checks ran the same way afterwards (10 minutes), on
+sign-off's extraction alone of their databases (``build/signoff/LEVEL``
+linked to ``build/extracted/LEVEL``). Both ended with status 0, again with
+no build step in their logs. Scan shift passed through 4 and 24 chains,
+flat timing gave func setup +52.0 ps (A0) and +31.3 ps (B0) at SS and hold
++10.4 ps at FF, the scan links gave 59.4 ps and 19.7 ps, B0's equivalence
+with A0 and the layout comparison passed, A0's four-state test, targets and
+survivor proof passed, and every bad case failed as it must.
+
+Not run: a clean ``make signoff`` of all four revisions, and the whole
+sign-off runs.
