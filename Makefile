@@ -40,8 +40,9 @@ include flow/handoff.mk
 # Function checks of both levels with coverage and mutants, B1's bench and
 # the mutants of its logic, the partition through global placement with its
 # equivalence and floorplan checks, the early constraint checks of every
-# level, and the bad cases of the project's own checks.
-ci: ci-function ci-flow ci-early ci-bad
+# level, the reach of each revision's own checks under make signoff, and the
+# bad cases of the project's own checks.
+ci: ci-function ci-flow ci-early ci-bad own-check-reach
 
 ci-function:
 	$(SIGNOFF) run signoff/tcam_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcam_top.function
@@ -56,7 +57,8 @@ ci-early: tcam_part-place synth-tcam_top
 	$(SIGNOFF) run signoff/tcam_top.toml --early $(BUILD)/tcam_top/synth/tcam_top.v
 
 # Each check must fail its own bad case. These need no layout and take seconds.
-ci-bad: scan-shift-bad flat-timing-bad scan-link-hold-bad check-targets-bad xprop-bad xprop-b1-bad check-b0-layout-bad survivor-proof-bad
+ci-bad: scan-shift-bad flat-timing-bad scan-link-hold-bad check-targets-bad xprop-bad xprop-b1-bad check-b0-layout-bad survivor-proof-bad \
+  own-check-reach-bad
 
 # sign-off
 # flow/signoff.mk runs the sign-off command on both levels of A0, B0 and C0

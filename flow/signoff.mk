@@ -108,3 +108,25 @@ $(eval $(call own_check_rules,c0,$(SIGNOFF_STATUS)/tcam_part.c0.status $(SIGNOFF
 $(eval $(call own_check_rules,b1,$(SIGNOFF_STATUS)/tcam_part.b1.status $(SIGNOFF_STATUS)/tcam_top.b1.status,\
   eqcheck-b1 eqcheck-b1-bad xprop-b1 xprop-b1-bad scan-shift scan-shift-bad flat-timing scan-link-hold check-targets check-eco-layout \
   $$(B1_CHECKS)))
+
+# reach of the own checks
+# A dry run of make signoff in an empty folder lists every target that each
+# revision's own-check step can remake. None may be a synthesis, layout
+# stage, extraction, round or sign-off run of another revision, whose whole
+# runs may be reading those files at the time.
+REACH_DIR ?= $(BUILD)/reach
+.PHONY: own-check-reach own-check-reach-bad
+own-check-reach:
+	@rm -rf $(REACH_DIR)
+	$(PYTHON) $(FLOW_ROOT)/scripts/own_check_reach.py --root $(FLOW_ROOT) --build $(abspath $(REACH_DIR)) \
+	  --threads $(THREADS) --revisions $(REVISIONS)
+
+own-check-reach-bad:
+	@rm -rf $(REACH_DIR)_bad
+	@if $(PYTHON) $(FLOW_ROOT)/scripts/own_check_reach.py --root $(FLOW_ROOT)/tests/cases/own_check_reach \
+	  --build $(abspath $(REACH_DIR)_bad) --revisions c0 > $(abspath $(REACH_DIR)_bad).log; then \
+	  cat $(abspath $(REACH_DIR)_bad).log; echo "the reach check passed a step that reaches A0's synthesis"; exit 1; fi
+	@grep -q '^FAIL own-c0: reaches a0 synthesis' $(abspath $(REACH_DIR)_bad).log \
+	  || { cat $(abspath $(REACH_DIR)_bad).log; echo "the reach check failed without naming A0's synthesis"; exit 1; }
+	@grep '^FAIL' $(abspath $(REACH_DIR)_bad).log
+	@echo "the reach check failed the bad case, as it must"
