@@ -92,3 +92,11 @@ part-signoff-11,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"a1002f2 build, -
 part-b0-signoff-6,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"a1002f2 build, --release: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, goals 4 of 4"
 part-c0-signoff-5,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"a1002f2 build, --release: SIGNOFF PASS, record 19 of 19, frozen 6 of 6, goals 4 of 4"
 part-b1-signoff-3,tcam_part,signoff,32.2,0,14.8,0,0,3629.9,28941,"a1002f2 build, --release: SIGNOFF PASS, record 19 of 19, frozen 8 of 8, goals 4 of 4"
+part-signoff-12,tcam_part,signoff,52.4,0,14.8,0,0,3588.5,28611,"make-signoff-1 (clean make signoff of 65ce7d1, default revisions, --record): SIGNOFF PASS, goals 2 of 2; figures equal to the record"
+top-signoff-9,tcam_top,signoff,41.0,0,10.4,0,0,3459.8,25580,"make-signoff-1: SIGNOFF PASS, rebuilt 2 of 2, levels, goals 6 of 6; figures equal to the record"
+part-b0-signoff-7,tcam_part,signoff,32.2,0,14.8,0,0,3588.5,28611,"make-signoff-1: SIGNOFF PASS, frozen 6 of 6, goals 4 of 4, eco_changed_pct 0.014"
+top-b0-signoff-4,tcam_top,signoff,15.9,0,10.4,0,0,3459.8,25580,"make-signoff-1: SIGNOFF PASS, frozen 6 of 6, levels, goals 8 of 8, eco_changed_pct 0.95"
+part-c0-signoff-6,tcam_part,signoff,41.6,0,14.8,0,0,3588.5,28611,"make-signoff-1: SIGNOFF PASS, frozen 6 of 6, goals 4 of 4, eco_changed_pct 0.021"
+top-c0-signoff-3,tcam_top,signoff,5.9,0,10.4,0,0,3459.8,25580,"make-signoff-1: SIGNOFF PASS, frozen 6 of 6, levels, goals 8 of 8, eco_changed_pct 4.31, IR 1.49%"
+part-b1-signoff-4,tcam_part,signoff,32.2,0,14.8,0,0,3629.9,28941,"make-signoff-1: SIGNOFF PASS, frozen 8 of 8, goals 4 of 4, eco_changed_pct 1.17"
+top-b1-signoff-2,tcam_top,signoff,15.9,0,10.4,0,0,3500.9,25895,"make-signoff-1: SIGNOFF PASS, frozen 5 of 5, levels, goals, faults 11 of 11, b1_changed_pct 1.23; own checks of every revision passed and the make ended with status 0"
